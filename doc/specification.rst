@@ -1,0 +1,826 @@
+Kaleidoscope-EPT specification
+==============================
+
+Kaleidoscope-EPT is the embedding projection tile of the recommendation inference accelerator.
+It takes bags of embedding lookups from the sequencer, reads each row from a resident row store or
+from HBM, projects narrow rows to 64 elements, pools each bag into 64 sums and returns the bags to
+the MLP engine in request order as BF16 values. The tile is built in ASAP7 for a main clock of
+1.5 GHz. It has two levels, the top ``ept_tile`` and four copies of one hardened lane
+``ept_lane``, and it holds 36 SRAM macros.
+
+Rows come in three widths by access frequency, all as INT8 with one power-of-two scale for each
+table and tier. Hot rows of 64 elements stay resident in a row store of sixteen banks at the top.
+Rows of 32 and 16 elements are read from HBM and staged in the same banks. The front end assigns
+each bag whole to one of four lanes. A lane reads its rows through a time-multiplexed crossbar,
+pools hot rows directly and projects narrow rows to 64 elements through an INT8 matrix of their
+table before it pools them. Narrow rows take longer, so bags finish out of order, and a reorder
+buffer at the top returns them in request order. Tier maps and matrices are loaded over a
+register port on its own clock.
+
+The ports, the register map and the outcome of each case in which requests meet are specified in
+*Kaleidoscope-EPT interface*. This document describes the design and derives its sizes and
+margins. No result of synthesis, layout or sign-off appears here. Those figures are kept in the
+run records, each with the run that made it.
+
+
+Place in the chip
+-----------------
+
+The chip carries 32 tiles, one for each pseudo-channel of its HBM3 stack. A pseudo-channel has
+32 data pins at 6.0 Gb/s, which is 192 Gb/s or one 128-bit beat every 667 ps. The main clock runs
+at that beat rate, so the tile's memory link carries at most one beat per cycle and the tile needs
+no rate adaptation between the link and its row store.
+
+The sequencer and the MLP engine sit beside the tile's west edge. The HBM controller's port for
+the tile's pseudo-channel lies across the die, to the south. The register port comes in at the
+north edge, and the chip's network crosses the whole tile on the M7 tracks that the tile leaves
+free.
+
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Value
+   * - main clock ``clk``
+     - 667 ps (1.5 GHz)
+   * - register clock ``clk_reg``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+   * - scan shift clock
+     - 10 ns (100 MHz), on ``clk`` and on ``clk_reg``
+   * - modes
+     - functional (``func``) and scan shift (``shift``)
+   * - corners
+     - setup at SS (0.63 V, 100 C), hold at SS and FF
+   * - clock uncertainty
+     - 20 ps for setup, 8 ps for hold
+   * - on-chip variation
+     - 5% early and late, and 10% on the SRAMs, whose model has a typical view only
+   * - external delay of ``req_*`` and ``bag_*``
+     - 270 ps of ``clk`` (sequencer and MLP engine adjacent, west edge)
+   * - external delay of ``mem_*``
+     - 365 ps of ``clk`` (HBM controller across the die, south edge)
+   * - external delay of ``reg_*``
+     - 1.6 ns of ``clk_reg`` (north edge)
+   * - external delay of other ports in the functional mode
+     - 41% of the period of their clock
+   * - external delay of every port in the shift mode
+     - 3.0 ns
+   * - port drive and load
+     - inputs driven by ``BUFx4_ASAP7_75t_L``, outputs loaded with at least 5 fF
+   * - threshold voltage mix
+     - SLVT at most 35% of cells, LVT unrestricted
+   * - outline
+     - rectangular, aspect ratio at most 1.2
+   * - lane utilization
+     - 64%, fixed at RTL freeze
+   * - plain channels between lanes
+     - at most 12 um wide
+   * - routing layers
+     - lanes M1 to M6, top M1 to M7 with one third of the M7 tracks left free over the whole tile,
+       M8 and M9 for supply
+   * - static IR drop
+     - 3% per rail, with 2.5 mW for each active SRAM macro
+   * - row-store access
+     - at most 7 cycles from a lane's request register to its data register, for every bank
+   * - throughput
+     - one bag every four cycles at the bag output, at most 4.2 cycles per bag on the workload
+       run
+
+
+Units
+-----
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Unit
+     - Module
+     - Function
+   * - register block
+     - ``ept_reg_block``
+     - Holds the ``clk_reg`` port and its four-phase handshake, answers ``ID`` and passes the
+       other accesses to the ``clk`` domain through request and acknowledge synchronizers.
+   * - front end
+     - ``ept_front_end``
+     - Parses request beats one lookup slot per cycle, looks up the tier map, allocates a reorder
+       slot at the start of each bag, assigns each bag to a lane and dispatches its lookups. It
+       asks the store for each narrow row as it is dispatched, holds the tier maps and the other
+       ``clk`` registers, quiesces the tile for configuration writes and drives the matrix words
+       to the lanes.
+   * - store
+     - ``ept_store``
+     - Contains the memory interface (credits, staging reservation, requests), the stager, the
+       sixteen row-store banks with their crossbar and stations, the staging free lists and the
+       hot-row loader.
+   * - reorder buffer
+     - ``ept_rob``
+     - Takes each lane's result words into a result buffer, writes them into four SRAMs on a
+       fixed frame, reads bags in request order into an output queue and drives the bag output.
+   * - lanes
+     - ``u_lane0`` to ``u_lane3``
+     - Four copies of ``ept_lane``, hardened once and placed mirrored.
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - lookup queue
+     - Holds up to 64 dispatched lookups in order and returns a credit for each entry it frees.
+   * - row reader
+     - Issues at most one store read per cycle, to the group that the lane owns in that cycle. It
+       reads a hot row in four consecutive cycles, reads a narrow row's staged words once each,
+       and reissues a read that was answered with a retry.
+   * - pooling accumulator
+     - Adds one 128-bit beat (16 elements) per cycle into one of two banks of 64 accumulators, so
+       that a finished bag drains from one bank while the next bag accumulates in the other.
+   * - projection engine
+     - Holds a narrow row in a row buffer and projects it to 64 elements on C MAC columns, with
+       one 512-bit weight row read per cycle from four weight SRAMs. A d-element row takes
+       64·d/C cycles, while the reader goes on feeding hot rows to pooling. The 64 results are
+       pooled as four beats of 16.
+   * - result formatter
+     - Rounds the 64 sums to BF16 and sends eight 128-bit words per bag to the top, one per cycle
+       at most, against credits for the top's result buffer.
+
+The weight row read fans out to all MAC columns in each cycle, which makes the weight SRAM
+outputs the lane's main internal timing risk.
+
+
+Pipeline
+--------
+
+A request beat carries four lookup slots. The front end takes one slot per cycle, reads the tier
+map entry of its table and tier, and decodes the lookup into a hot row slot, a narrow row address
+or a malformed lookup. At a bag's first lookup it allocates the next reorder slot and picks the
+lane with the fewest outstanding lookups, ties going to the lowest lane number. The lane choice
+affects timing only, never results. The bag's lookups then go in order to that lane's queue, each
+against a queue credit. A malformed lookup also goes to the lane, as a lookup of kind none that
+contributes zero, so that the lane sees the end of the bag.
+
+For a narrow lookup the front end also passes the row's HBM address to the store's memory
+interface, which keeps the requests in a FIFO in dispatch order. The interface sends a request
+when it holds a credit and enough unreserved staging words for all the row's beats, and it
+reserves those words as it sends. Each returned beat is written into a reserved word and the
+owning lane is told where it lies on ``stg_*``.
+
+The lane's row reader works through its queue in order. A hot row is read in four consecutive
+cycles. A narrow row is read once its beats are staged, each word in a cycle in which the lane
+owns the word's group, and each read releases its word. A narrow lookup whose beats have not yet
+arrived stalls the reader. Read data returns seven cycles after the request. Hot beats go to the
+pooling accumulator, and narrow rows go to the projection engine and from there, as four beats,
+into the accumulator bank of their bag.
+
+When a bag's last lookup has been pooled, the result formatter converts its 64 sums to BF16 and
+sends eight words to the top. The reorder buffer writes them into the bag's slot and reads
+complete bags in request order to the bag output, four 256-bit beats per bag.
+
+
+Row store and crossbar
+----------------------
+
+The row store has sixteen banks of 256 words of 128 bits, arranged as four groups of four banks.
+Groups 0, 1, 2 and 3 lie at the inner ends of the north, east, south and west arms. It holds
+1,024 row slots of 64 INT8 elements (four words), and the address map in `Memories`_ puts the
+four words of a slot in four different groups.
+
+The register ``HOT_SLOTS`` gives the number of resident hot slots H. Slots 0 to H − 1 hold hot
+rows, and the rest of the store forms the staging pool for narrow rows, 512 words at the reset
+value of H.
+
+The crossbar is time-multiplexed. In each cycle each lane owns one group and each group serves
+one lane, and ownership rotates by one group per cycle, so lanes never contend for a bank. The
+top announces the group on each lane's ``st_phase`` input, as *Kaleidoscope-EPT interface*,
+section Lane timing, specifies. The stations and the return path follow delayed copies of the
+same count. A lane reads a hot row in four consecutive cycles, one word per cycle, starting
+with whichever word's group it owns first. A narrow row's staged word is read when the lane owns
+the word's group, which is at most three cycles away.
+
+A read takes exactly seven cycles from the lane's request register to its data register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - lane request register
+     - lane, beside its inner corner
+   * - 1
+     - request station
+     - top, at the lane's corner of the centre
+   * - 2
+     - bank port register (address, write enable, write data)
+     - top, in the bank pair's channel
+   * - 3
+     - SRAM clock edge (read)
+     - macro
+   * - 4
+     - bank output register
+     - top, in the bank pair's channel
+   * - 5
+     - group return register (bank select)
+     - top, at the group's inner end
+   * - 6
+     - return station (group-to-lane rotation)
+     - top, at the lane's corner of the centre
+   * - 7
+     - lane data register
+     - lane, beside its inner corner
+
+The latency leaves room for one station on each bus, and both stations sit at the lane's corner so
+that the paths across the lane boundary are short. Each pair's channel selects between its two
+banks before the group's inner end, so 256 rather than 512 return wires leave a group, and the
+group return register completes the 4:1 bank select. RTL assertions check the seven-cycle latency
+of each read that is not retried, for all lane and bank pairs. Flat timing reports each stage of
+each pair in the per-bank latency and slack table.
+
+
+Staging and retry
+-----------------
+
+A returned memory beat is written into the row store in the cycle in which it reaches edge 2, so
+the return channel needs neither back-pressure nor a buffer. The stager chooses, from the
+registered station outputs, a bank that no lane reads in that cycle and that holds a free staging
+word. Only when every free word lies in a bank being read does the write take a read bank. That
+read does not happen and is answered in its data slot with a retry, and the lane reissues it at a
+later turn on the same group. A heavy hot row that is read in each bag keeps one bank of each
+group busy, which is the case that needs the retry.
+
+After the beat is written, the stager sends a notice on the owning lane's ``stg_*`` ports with the
+lookup's queue entry, the beat number, the bank and the address. A lane reads each staged word
+once, with release set, and the word returns to the free list after that read. A retried read
+frees nothing.
+
+Staging cannot deadlock. Requests leave in dispatch order and each lane works through its queue
+in dispatch order. A lane that holds staged or reserved words has therefore already had the
+request of its oldest narrow lookup sent, and that row will arrive because its words are reserved.
+A lane whose oldest narrow request has not been sent holds no staging word at all. The smallest
+staging pool (128 words at H = 992) is larger than a request's two beats, so the head of the FIFO
+is always sent once the lanes ahead of it have read their words.
+
+
+Configuration changes
+---------------------
+
+Hot-row loads, matrix writes, tier-map writes and changes of ``HOT_SLOTS`` write state that the
+lanes and the store read, so they run only while the lanes are idle. Such a write quiesces the
+tile. The front end finishes the bag in progress, holds back the following bags, waits until every
+lane has returned all its results and credits and the store pipeline is empty, applies the write
+and resumes. Bags waiting in the reorder buffer do not count, so a consumer that holds
+``bag_ready`` low cannot stop a quiesce. The exact boundary is defined in
+*Kaleidoscope-EPT interface*, section Register writes that quiesce.
+
+A hot-row load reads four beats for each row from HBM and writes them straight into the words of
+the row's slot. Matrix words reach the lanes on ``wgt_*`` and are read, merged and written back in
+the weight SRAMs, because the SRAMs have no write mask.
+
+
+Reorder buffer
+--------------
+
+The reorder buffer has 128 bag slots of eight words in four SRAMs. Slots are allocated in request
+order at the start of each bag, so a lane's result always has a place to go and the buffer cannot
+deadlock. Each lane sends its result words into a result buffer of 16 words at the top, which
+returns a credit for each word that it frees.
+
+At one bag every four cycles the four single-port SRAMs are exactly saturated, so access follows a
+fixed two-cycle frame. In a read cycle all four SRAMs read one aligned quad (words 0 to 3 or 4 to
+7) of the head bag into an output queue of four 256-bit beats. In a write cycle all four SRAMs
+write one aligned quad from one lane's result buffer. A read is issued whenever the queue will
+have room for the quad when it lands, counting reads in flight, whatever ``bag_ready`` is, so a
+consumer that waits for ``bag_valid`` is served and a one-cycle stall loses nothing. A read cycle
+becomes a write cycle when the queue cannot take a quad or the head bag is incomplete. RTL
+assertions check that the queue never overflows and that no live slot is reallocated.
+
+The output queue feeds a two-entry output buffer, which drives ``bag_valid``, ``bag_data`` and
+``bag_last`` from flops. The buffer takes ``bag_ready`` unregistered from the port and passes a
+registered ready back to the queue. The extra entry covers the beat that the queue sends in the
+cycle in which the registered ready is still high. A registered ``bag_ready`` in front of the
+handshake would take beats that the consumer never accepted.
+
+The front end accepts a request beat only while at least eight slots are free, as derived in
+`Reorder buffer and admission`_.
+
+
+Memories
+--------
+
+All 36 macros are ``fakeram_256x128``: 256 words of 128 bits, single port, no write mask, 16.72 by
+84 um, with all pins on one long edge on M4 and M1 to M4 obstructed. Each macro is instantiated
+through the wrapper ``ept_sram``. The kit's Verilog model ORs each write into the old word and
+drives X when not enabled, so the project supplies an overwrite model under the macro's name for
+simulation. The design never uses read data after the cycle that follows the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 30 42
+
+   * - Use
+     - Macros
+     - Place
+     - Organisation
+   * - row store
+     - 16
+     - top, one group of two mirrored pairs at the inner end of each arm
+     - 1,024 row slots of four words, split into H hot slots and a staging pool
+   * - reorder buffer
+     - 4
+     - top, two mirrored pairs in the east arm
+     - 128 bag slots of eight words
+   * - weight store
+     - 4 per lane
+     - lane
+     - 240 weight rows of 512 bits, one row read across the four SRAMs per cycle
+
+.. list-table:: Address maps
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Location
+   * - element ``k`` of a row
+     - byte ``k mod 16`` of word ``k / 16``, where byte ``j`` of a word is bits ``[8j+7:8j]``
+   * - row-store slot ``r``, word ``w``
+     - group ``(r + w) mod 4``, bank ``r mod 4``, address ``r / 4``
+   * - staging pool
+     - addresses ``H/4`` to 255 of all sixteen banks
+   * - reorder slot ``s``, word ``w``
+     - SRAM ``w mod 4``, address ``2s + w / 4``
+   * - weight row ``r``, output column ``c``
+     - SRAM ``c / 16`` of the lane, address ``r``, byte ``c mod 16``
+   * - matrix slot ``m``
+     - 32-row matrix in weight rows ``48m`` to ``48m + 31``, 16-row matrix in rows ``48m + 32``
+       to ``48m + 47``, for m = 0 to 4
+
+Weight rows 240 to 255 are unused. The weight SRAMs and the hot slots have no reset value, and
+software loads what it uses.
+
+
+Arithmetic
+----------
+
+The result of a bag is exact up to one rounding, and the Python reference model gives it bit
+for bit.
+
+A row holds INT8 elements in two's complement. Each table and tier has a scale exponent ``e``,
+a 4-bit two's-complement number from −8 to 7.
+
+A hot lookup (tier 0) contributes ``x[k] · 2^e`` to element ``k``, for k = 0 to 63.
+
+A narrow lookup of d elements (tier 1 with d = 32, tier 2 with d = 16) uses the matrix
+``W[i][c]`` of its table's matrix slot, with i = 0 to d − 1 and c = 0 to 63, stored from weight
+row ``R0`` as the address map in `Memories`_ gives it. The projection
+``p[c] = sum over i of x[i] · W[i][c]`` is an exact integer that fits in 21 bits signed. The
+lookup contributes ``p[c] · 2^(e − 7)`` to element ``c``, because the weights are read as Q0.7
+fractions.
+
+The accumulator of each element is a 42-bit two's-complement number whose least significant bit
+weighs 2^−15. A hot lookup adds ``x[k]`` shifted left by ``e + 15`` and a narrow lookup adds
+``p[c]`` shifted left by ``e + 8``, which is never negative. The sum over a bag covers every
+lookup that is not malformed and is exact.
+
+Each sum is converted once to BF16 (one sign bit, eight exponent bits with bias 127, seven fraction
+bits) by rounding the exact value ``acc · 2^−15`` to nearest, ties to even. A zero sum gives
+0x0000, never negative zero. A nonzero sum lies between 2^−15 and 2^24 in magnitude, so neither
+overflow nor a subnormal result can occur.
+
+The accumulator width follows from the largest sum. A narrow lookup can contribute at most
+32 · 128 · 128 = 2^19 at e = 7, and a hot lookup at most 2^14. A bag of 32 lookups therefore sums
+to at most 2^24, which is 2^39 units of 2^−15 and needs 41 bits with the sign. The 42nd bit is a
+spare.
+
+
+Sizing parameter
+----------------
+
+C, the number of MAC columns per lane, sets the lane's size. It is the parameter ``COLUMNS`` of
+``ept_lane``, with 64 planned and 16, 32 and 64 accepted. The top instantiates the lanes without a
+parameter override, so C is the parameter's default.
+
+C is set at the first synthesis to the accepted value whose lane cell count comes nearest the
+lane's estimate of 72,000 cells. The workload needs C of at least 32, as derived in
+`Throughput`_. A count that points below 32 goes back to a design review before C is changed,
+since the lanes rather than the bag output would then bind throughput. The cell counts against C
+come from the first synthesis and are recorded in its run record.
+
+
+Clocks, resets and modes
+------------------------
+
+The main clock ``clk`` clocks everything but the register port. The register clock ``clk_reg``
+clocks the register port and its side of the crossing, and is asynchronous to ``clk``. Their
+periods are given in `Targets`_. The SDC clock names equal the port names in both modes. The
+design has no clock gates.
+
+Each register access crosses from ``clk_reg`` to ``clk`` as a request and comes back as an
+acknowledge, each through a two-flop synchronizer (``ept_sync``). The address, write data and read
+data sit in capture registers that hold still while the request or acknowledge that qualifies them
+crosses, so they need no synchronizer. The constraints bound each crossing path to one ``clk``
+period, so the captured value has settled before the synchronized request can sample it. The
+capture registers have no reset, so a reset of one side cannot change a value under a request
+that the other side is about to take.
+
+Each reset is active low, asserted asynchronously at its port, released through a three-stage
+synchronizer (``ept_reset_sync``) in its own domain and then applied synchronously. The reset
+synchronizers are the only flops with an asynchronous clear. Every other flop is a plain D flop
+with a synchronous reset or none, so that it can be replaced by a mux-D scan flop. The lanes take
+``rst_n`` as a synchronous input from the top's synchronized reset. What each reset alone does,
+and its minimum length, are specified in *Kaleidoscope-EPT interface*, section Resets.
+
+In the shift mode ``scan_en`` is high and both clock ports carry the 10 ns shift clock. The tile
+has 37 scan chains. Each lane has eight, the top's ``clk`` domain four and its ``clk_reg`` domain
+one, so that each level is shifted through its own pins and no chain crosses a clock domain. The
+reset synchronizers are not on a chain. In the functional mode ``scan_en`` is held low.
+
+
+Floorplan
+---------
+
+The tile is a cross. The lanes sit at the four corners, mirrored so that each lane's inner corner
+touches the centre. The arms between them hold the top's logic and SRAMs, and the centre holds the
+crossbar's stations and the stager, free of macros.
+
+::
+
+               north edge: reg_*, scan_*
+    +-------------+--------------+-------------+
+    |  lane 0     | N: group 0,  |  lane 1     |
+    |  (R0)       | register     |  (MY)       |
+    |             | block        |             |
+    +-------------+--------------+-------------+
+    | W: front    |   centre:    | E: group 1, |
+    | end, bag    |   stations,  | reorder     |
+    | output,     |   crossbar,  | buffer      |
+    | group 3     |   stager     |             |
+    +-------------+--------------+-------------+
+    |  lane 2     | S: group 2,  |  lane 3     |
+    |  (MX)       | memory       |  (R180)     |
+    |             | interface    |             |
+    +-------------+--------------+-------------+
+               south edge: mem_*
+    west edge, horizontal arm: req_*, bag_*, clk, clk_reg, rst_n, rst_reg_n
+
+Regions
+~~~~~~~
+
+The first outline is 430 by 410 um (aspect ratio 1.05). The lanes are 160 by 150 um, and both arms
+are 110 um wide. Lane 0 (north-west) is placed R0, lane 1 (north-east) MY, lane 2 (south-west) MX
+and lane 3 (south-east) R180. The lane outline is fixed at RTL freeze from the lane's placed area at
+64% utilization, counting standard cells and macros over the core, and the tile outline follows
+from it. The lane's height is an even number of 0.27 um rows and its width a whole number of
+0.054 um sites, so that mirrored copies keep their supply rails and tracks.
+
+Each bank group is two mirrored pairs of standing macros. The two macros of a pair face their pin
+edges across a 12 um channel that holds the bank port registers, the bank output registers and the
+pair's 2:1 return select. A group measures about 91 by 84 um and is placed at the inner end of its
+arm. The reorder buffer's four SRAMs, also two mirrored pairs, fill the outer part of the east arm
+with the lanes' result buffers and the write scheduler. Their fit at the first outline is open, as
+`Floorplan sizes`_ shows. The bag output runs west through the centre to its port in two stations.
+The front end fills the outer part of the west arm, the memory interface that of the south arm and
+the register block that of the north arm. None of the arms is a plain channel, and the floorplan
+check fails on any gap between lanes wider than 12 um that holds no top cells.
+
+Pins
+~~~~
+
+The lanes' signal pins lie on their two inner edges, within 60 um of the inner corner, with the
+store ports (``st_*``) nearest the corner. Mirroring puts the pins of each lane at the same place
+relative to the centre. The top's ports lie on the edge named for each interface, within that
+edge's arm: ``req_*``, ``bag_*``, the clocks and the resets on the west edge of the horizontal arm,
+``mem_*`` on the south edge of the vertical arm, and ``reg_*`` and ``scan_*`` on its north edge.
+
+Layers
+~~~~~~
+
+The lanes route on M1 to M6 and have their supply pins on M6, which is horizontal. The top routes
+signals on M1 to M7. Over the lanes it has only M7, which is vertical, so east-west signals cross
+the tile in the horizontal arm, on M6 over the macros and on M2 to M6 in the strips beside them.
+
+The chip's network takes one third of the M7 tracks across the whole tile. The floorplan script
+reserves them as M7 routing blockages 4.096 um wide (64 tracks) on a 12.288 um pitch (192 tracks),
+the first starting at the tile's west edge. A project check, the M7 check, counts the reserved
+tracks and holds all top wires, vias and straps clear of the bands.
+
+Clock entry
+~~~~~~~~~~~
+
+The main clock enters at the middle of the west edge. Every path across a lane's boundary is
+launched and captured on different clock trees, one inside the lane and one in the top, so the
+skew between the two trees counts in full against it. The lane-to-station and station-to-lane
+hops carry the store's fixed latency and are the tile's shortest-margin paths. The top's tree is
+therefore built so that the stations are clocked at the mean latency of the lanes' port
+registers, as the lane's timing view gives it. The register clock enters beside the main clock
+and serves only the register block.
+
+
+Power grid
+----------
+
+The top's supply grid uses M8 (horizontal) and M9 (vertical) over the whole tile, with vertical M7
+straps outside the reserved bands. The M7 straps cross the lanes' horizontal M6 supply pins
+wherever they meet, so the via stacks into a lane do not depend on its orientation. Inside a lane
+the grid runs on M1 to M6.
+
+The chip's micro-bumps over the tile lie on a 40 um grid, with VDD and VSS alternating in a
+checkerboard. Each bump feeds its rail over a 20 um pad footprint on the M9 straps, and the drop
+analysis models that footprint rather than a single source point. The drop limit of 3% per rail is
+split between the levels as derived in `IR drop`_.
+
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the floorplan's geometry, the kit's cell and SRAM views and the
+targets. They are targets and estimates, and none is a measured result.
+
+Stage budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Time
+   * - period
+     - 667 ps
+   * - setup uncertainty
+     - −20 ps
+   * - flop clock-to-output and setup at SS
+     - about −80 ps
+   * - 5% OCV
+     - about −30 ps
+   * - left for logic and wire in one stage
+     - about 530 ps
+
+A register-to-register stage of the tile has about 530 ps for logic and wire at the slow corner.
+The RTL keeps a stage to roughly 12 to 15 gate levels.
+
+Store path
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Stage
+     - Contents
+     - Longest wire
+     - Wire delay
+   * - 0 to 1
+     - lane output, pin, request station
+     - about 60 um
+     - about 25 ps
+   * - 1 to 2
+     - lane select at the group, staging write select, bank port register
+     - about 280 um
+     - 85 to 115 ps
+   * - 2 to 3
+     - hold buffers, SRAM setup (50 ps typical)
+     - a few um
+     - small
+   * - 3 to 4
+     - SRAM clock-to-output (218 ps typical, 240 ps derated), bank output register
+     - a few um
+     - small
+   * - 4 to 5
+     - pair select in the channel, bank select, group return register
+     - about 110 um
+     - about 40 ps
+   * - 5 to 6
+     - group-to-lane rotation, return station
+     - about 170 um
+     - about 65 ps
+   * - 6 to 7
+     - pin, lane data register
+     - about 60 um
+     - about 25 ps
+
+Wire delay is taken at 30 to 40 ps per 100 um, buffered on M4 to M6. The longest hop, from a
+lane's request station to the farthest bank port register in a group across the centre, is about
+280 um at the first outline. It takes at most about 115 ps of the 530 ps, which leaves the rest
+for the group's lane and write selects.
+
+The SRAM stage has the largest fixed delay. The macro's clock-to-output is 218 ps in its typical
+view and 240 ps after the 10% derate, and its setup is 50 ps (55 ps derated). Both figures rest on
+the typical-only model and are estimates. The read leaves about 290 ps of the stage budget for the
+wire in the channel and the bank output register.
+
+The pair channel holds, for its two banks, about 530 port and output registers, 128 return
+selects and up to about 1,400 hold buffers (about five on each SRAM input at the fast corner).
+At the kit's cell areas that is about 300 um² in a channel of about 1,000 um², an estimate.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every lane port is registered inside the lane, and on the top's side each lane port starts or ends
+at one register (a station or the unit's port register) with at most about 280 um of wire to the
+lane's pin. One set of budgets serves all four lanes, because mirroring gives each lane the same
+distances to the centre and each other path is budgeted for the farthest lane. The budgets count
+from the mean clock arrival at the lane's port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Ports
+     - Direction
+     - Budget at the lane pin
+   * - the ``lkp_*`` inputs, ``stg_*``, ``st_phase``, ``st_rsp_*``, ``res_credit``, ``wgt_*``,
+       ``rst_n``
+     - input
+     - arrives at most 45% of the period (300 ps) after the clock
+   * - ``lkp_credit``, ``st_req_*``, ``res_valid``, ``res_data``, ``res_bag``, ``res_word``
+     - output
+     - leaves at most 25% of the period (167 ps) after the clock
+   * - every port in the shift mode
+     - both
+     - 3.0 ns of the 10 ns period
+   * - every port, minimum delay
+     - both
+     - 0 ps, so that each side closes hold with no external delay
+
+.. list-table:: Lane port paths at the slow corner
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part of the path
+     - Needed
+     - Budget
+     - Margin
+   * - output, inside the lane: clock-to-output, up to 60 um to the pin
+     - about 75 ps
+     - 167 ps
+     - about 90 ps
+   * - output, in the top: up to 280 um, setup, uncertainty, OCV
+     - about 195 ps
+     - 500 ps
+     - about 300 ps
+   * - input, in the top: clock-to-output, up to 280 um, OCV
+     - about 170 ps
+     - 300 ps
+     - about 130 ps
+   * - input, inside the lane: up to 60 um, setup, uncertainty
+     - about 75 ps
+     - 367 ps
+     - about 290 ps
+
+Each side of each boundary keeps at least about 90 ps of margin. That margin absorbs the skew
+between the lane's and the top's clock trees, which the two levels close separately. The store
+ports meet their stations at the lane's corner, within about 45 um of the pins, so for them the
+top's side is far inside its budget and hold at the fast corner is the closer check.
+
+Floorplan sizes
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Item
+     - Derivation
+     - Size
+   * - bank group
+     - two pairs of 16.72 + 12 + 16.72 um, macros 84 um long
+     - about 91 by 84 um
+   * - arm width
+     - a group's 84 or 91 um plus routing strips beside the macros
+     - 110 um
+   * - lane
+     - first estimate at 64% utilization, then snapped to even rows and whole sites
+     - about 160 by 150 um
+   * - outline
+     - 2 · 160 + 110 by 2 · 150 + 110
+     - 430 by 410 um, aspect 1.05
+   * - lane pins
+     - about 400 signal pins on two edges of 60 um
+     - one pin per 0.3 um
+   * - top pins on the west edge
+     - 393 pins in the 110 um of the horizontal arm
+     - one pin per 0.28 um
+   * - reserved M7 tracks
+     - bands of 64 tracks on a pitch of 192 tracks from the west edge
+     - 35 bands, 2,240 of 6,718 tracks at 430 um (33.3%)
+
+A pin every 0.3 um uses about one track in six of M4 or M5, so the inner edges of a lane have room
+for its ports. The reserved share is at least one third for any width, because a width of
+``192k + r`` tracks holds ``64k + min(64, r)`` reserved tracks, which is never less than a third.
+
+The east arm is open. Group 1 takes about 91 um of the arm's length and the reorder buffer's two
+pairs need at least 84 um more when they lie along it, about 175 um in all, while the first
+outline's lanes leave 160 um. The outline fixed at RTL freeze must settle this before the floorplan
+check can pass. A lane 175 um wide with the first outline's lane area gives an outline of aspect
+ratio about 1.2, which is at the limit.
+
+IR drop
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Level
+     - Share of 3%
+     - Measured from and to
+   * - top
+     - 2.4%
+     - from the bumps to the lanes' M6 supply pins and to the top's own cells
+   * - lane
+     - 0.6%
+     - from the lane's M6 supply pins to its cells
+
+The drops of the two levels add, so their shares add up to 3% per rail. The top carries the whole
+tile's current from the bumps through M9, M8 and M7, while the lane's current only descends from
+M6 straps that cover its area, so the top takes the larger share. Each active SRAM is taken at
+2.5 mW, at most 90 mW for all 36. The lanes are expected to draw about 1.5 W/mm² or more, an
+estimate, and at that density bumps fed as single points exceed the top's share, so the 20 um pad
+footprints are modelled (see *Kaleidoscope-EPT design review*, row R6).
+
+Throughput
+~~~~~~~~~~
+
+The workload is a sustained stream of two-lookup bags, three quarters with two hot rows and a
+quarter with one hot row and one 16-element row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Resource
+     - Cycles per bag
+   * - request stream (one lookup slot per cycle)
+     - 2
+   * - memory link (a quarter of a beat per bag)
+     - 0.25
+   * - lanes at C = 64
+     - about 3.2
+   * - reorder buffer SRAMs (16 accesses on four single-port SRAMs)
+     - 4
+   * - bag output (four beats of 256 bits)
+     - 4
+   * - limit on the workload run
+     - 4.2
+
+A lane spends 8 cycles on a bag of two hot rows. A bag with a narrow row takes 4 cycles for the hot
+row, 1 for the narrow read, about 1.5 waiting for the staged word's group, 1024/C for the
+projection and 4 for pooling its result. Over the mix and four lanes that is
+``(0.75 · 8 + 0.25 · (10.5 + 1024/C)) / 4`` cycles per bag, about 3.2 at C = 64, 4.2 at C = 32 and
+6.2 at C = 16. The count puts projection in series with the reads, so it is an upper estimate. The
+bag output therefore binds at one bag every four cycles for C = 64, and C = 32 still meets the
+limit. The testbench's workload run measures the figure as ``cycles_per_bag`` over the steady
+state, between the 64th and the last 64 bags.
+
+Reorder buffer and admission
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - words per bag (64 BF16 values)
+     - 8 of 128 bits
+   * - SRAM accesses per bag
+     - 8 writes and 8 reads
+   * - single-port SRAMs for one bag every four cycles
+     - 4
+   * - capacity of four SRAMs
+     - 1,024 words, 128 slots
+   * - traffic held at the output rate
+     - 512 cycles
+
+Bandwidth sets the number of SRAMs, and their capacity sets the slot count. The 512 cycles of
+traffic that 128 slots hold are far more than the memory latency range of the link, so the slot
+count does not limit the workload.
+
+``req_ready`` comes from a flop, so one more beat can be taken after the free count that allowed
+it was sampled, and each beat can start four bags. The front end therefore accepts a beat only
+while at least eight slots are free, which covers both beats.
+
+
+Status
+------
+
+This document states targets and derivations. Synthesis, layout and sign-off have not yet run on
+the design, so no cell count, area, slack or drop figure is given. The run records and the
+per-bank latency and slack table will carry them.
+
+The open items are the fit of the east arm (see `Floorplan sizes`_) and the value of C, which
+waits for the first synthesis.
