@@ -17,6 +17,10 @@ HOT_SLOTS_RESET = 896
 HOT_SLOTS_LOW = 768
 HOT_SLOTS_HIGH = 992
 
+# an access whose reg_req rises within 4 clk_reg cycles (24 clk cycles at 0.667 ns) after a main
+# reset is released may be answered as in reset, and an IDLE this long outlasts that window
+RESET_WINDOW_CYCLES = 32
+
 HOT = 0
 NARROW_32 = 1
 NARROW_16 = 2
@@ -48,6 +52,7 @@ DRAIN = 0x05
 RESET = 0x06
 REGW_RESET = 0x07
 REGR_EITHER = 0x08
+REGISTER_ACCESSES = (REGW, REGR, REGW_RESET, REGR_EITHER)
 
 MASK32 = 0xFFFFFFFF
 
@@ -228,6 +233,10 @@ class Tile:
             return (address - TIER_MAP_FIRST) % 8 < 6
         return MATRIX_FIRST <= address < MATRIX_FIRST + 16 * WEIGHT_ROWS
 
+    @staticmethod
+    def answer_in_reset(address):
+        return ID_VALUE if address == REG_ID else 0
+
     def read_register(self, address):
         if address in self.uncertain:
             raise ModelError("register 0x%04x holds one of two values" % address)
@@ -299,8 +308,10 @@ class Tile:
     def write_with_reset(self, address, data, main):
         if address in (REG_STATUS, REG_HOT_SLOTS, REG_LOAD_COUNT) or address >= MATRIX_FIRST:
             raise ModelError("outcome of an interrupted write to 0x%04x is not modelled" % address)
+        # a main reset leaves the register at its reset value whether or not the write landed
         if main:
             self.main_reset()
+            return
         other = self.read_register(address)
         self.write_register(address, data)
         new = self.read_register(address)
@@ -344,7 +355,7 @@ class Tile:
         x = row_elements(words, count)
         weights = self.weights[lookup.first_row:lookup.first_row + count]
         for i in range(count):
-            if x[i] and None in weights[i]:
+            if None in weights[i]:
                 raise ModelError("weight row %d is used before it is written" % (lookup.first_row + i))
 
         # narrow rows are staged in the words above the hot slots
@@ -415,9 +426,18 @@ def require_idle_port(tile, operation):
 def run_operations(operations, image, check_reads=False):
     tile = Tile(image)
     reads = {}
+
+    # the bench resets the tile before the first operation
+    window = True
     for number, operation in enumerate(operations):
         code = operation.code
         address = operation.arg & 0xFFFF
+        after_reset = window and code in REGISTER_ACCESSES
+        if code in REGISTER_ACCESSES:
+            window = False
+        if after_reset and code in (REGW, REGW_RESET):
+            raise ModelError("operation %d writes so soon after a main reset that the write may be dropped" % number)
+
         if code == END:
             break
         if code == BEAT:
@@ -429,9 +449,14 @@ def run_operations(operations, image, check_reads=False):
             require_idle_port(tile, number)
             if address == REG_STATUS and not tile.status_settled:
                 raise ModelError("operation %d reads STATUS before the lookups have settled" % number)
-            reads[number] = tile.read_register(address)
+            value = tile.read_register(address)
+            if after_reset and value != tile.answer_in_reset(address):
+                raise ModelError("operation %d reads 0x%04x so soon after a main reset that it may read 0x%x"
+                                 % (number, address, tile.answer_in_reset(address)))
+            reads[number] = value
         elif code == IDLE:
-            pass
+            if operation.arg >= RESET_WINDOW_CYCLES:
+                window = False
         elif code == DRAIN:
             require_idle_port(tile, number)
             tile.status_settled = True
@@ -439,6 +464,7 @@ def run_operations(operations, image, check_reads=False):
             require_idle_port(tile, number)
             if operation.data & 0x1:
                 tile.main_reset()
+                window = True
         elif code == REGW_RESET:
             require_idle_port(tile, number)
             if tile.bag_length:
@@ -449,9 +475,12 @@ def run_operations(operations, image, check_reads=False):
                 tile.write_with_reset(address, operation.data & MASK32, main)
             else:
                 tile.request_write(address, operation.data & MASK32)
+            window = bool(main)
         elif code == REGR_EITHER:
             require_idle_port(tile, number)
-            if address in tile.uncertain:
+            if after_reset:
+                new, other = tile.read_register(address), tile.answer_in_reset(address)
+            elif address in tile.uncertain:
                 new, other = tile.uncertain[address]
             else:
                 new = other = tile.read_register(address)

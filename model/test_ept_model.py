@@ -79,6 +79,10 @@ def write(address, value):
     return Operation(ept.REGW, address, 0, value)
 
 
+def settle():
+    return Operation(ept.IDLE, ept.RESET_WINDOW_CYCLES)
+
+
 def hot_setup(image, table=1, base=10, scale=0, first_slot=12):
     image.update(zip(range(0x100, 0x104), ept.pack_elements([k - 32 for k in range(64)])))
     return [write(ept.tier_base_address(table, ept.HOT), base),
@@ -236,6 +240,8 @@ class RequestTests(unittest.TestCase):
         for word in range(16):
             tile.write_register(ept.matrix_address(80, word), int.from_bytes(bytes(range(4 * word, 4 * word + 4)), "little"))
             tile.write_register(ept.matrix_address(81, word), 0x01010101)
+            for row in range(82, 96):
+                tile.write_register(ept.matrix_address(row, word), 0x4D4D4D4D)
         tile.accept_slot(slot(0, ept.NARROW_16, 5, True))
         self.assertEqual(tile.bags[0].values[63], 0x42F6)
 
@@ -246,6 +252,18 @@ class RequestTests(unittest.TestCase):
         tile.write_register(ept.tier_attr_address(0, ept.NARROW_16), ept.tier_attr(True, 0, 0))
         with self.assertRaises(ept.ModelError):
             tile.accept_slot(slot(0, ept.NARROW_16, 0, True))
+
+        # one word missing in a row that meets a zero element is refused as well
+        for row in range(32, 48):
+            for word in range(16):
+                if (row, word) != (45, 9):
+                    tile.write_register(ept.matrix_address(row, word), 0x01010101)
+        tile.bag_length = 0
+        with self.assertRaises(ept.ModelError):
+            tile.accept_slot(slot(0, ept.NARROW_16, 0, True))
+        tile.write_register(ept.matrix_address(45, 9), 0)
+        tile.accept_slot(slot(0, ept.NARROW_16, 0, True))
+        self.assertEqual(tile.bags[0].values[0], ept.to_bf16(1 << 8))
 
 
 class RegisterTests(unittest.TestCase):
@@ -312,7 +330,7 @@ class RegisterTests(unittest.TestCase):
 class OperationTests(unittest.TestCase):
     def run_with_hot_table(self, operations):
         image = {}
-        return ept.run_operations(hot_setup(image) + operations + [Operation(ept.END)], image)
+        return ept.run_operations([settle()] + hot_setup(image) + operations + [Operation(ept.END)], image)
 
     def test_write_inside_bag_waits_for_its_end(self):
         change = write(ept.tier_attr_address(1, ept.HOT), ept.tier_attr(True, 0, 2))
@@ -351,12 +369,13 @@ class OperationTests(unittest.TestCase):
 
     def test_main_reset(self):
         operations = [beat(slot(1, 0, 2, True)), write(ept.REG_HOT_SLOTS, 992), Operation(ept.RESET, 16, 3, 1)]
+        operations += [Operation(ept.REGR_EITHER, ept.REG_HOT_SLOTS)]
         operations += [Operation(ept.REGR, address) for address in
                        (ept.REG_HOT_SLOTS, ept.tier_attr_address(1, 0), ept.REG_LOAD_ADDR, ept.REG_LOAD_SLOT)]
         operations += [beat(slot(1, 0, 2, True)), Operation(ept.DRAIN), Operation(ept.REGR, ept.REG_STATUS)]
         operations += hot_setup({})[:2] + [beat(slot(1, 0, 2, True))]
         result = self.run_with_hot_table(operations)
-        self.assertEqual(list(result.reads.values()), [896, 0, 0, 0, ept.STATUS_TIER])
+        self.assertEqual(list(result.reads.values()), [896, 896, 0, 0, 0, ept.STATUS_TIER])
         self.assertEqual([bag.segment for bag in result.bags], [0, 1, 1])
         self.assertEqual(result.bags[1].values, [0] * 64)
         self.assertEqual(result.bags[2].values, hot_values(0))
@@ -377,14 +396,39 @@ class OperationTests(unittest.TestCase):
         address = ept.tier_attr_address(1, ept.HOT)
         interrupted = Operation(ept.REGW_RESET, address, 30, 16 << 48 | 1 << 32 | ept.tier_attr(True, 0, 1))
         result = self.run_with_hot_table([beat(slot(1, 0, 2, True)), interrupted, Operation(ept.REGR_EITHER, address)])
-        self.assertEqual(list(result.reads.values()), [0x80000001])
+        self.assertEqual(list(result.reads.values()), [0])
         self.assertEqual([bag.segment for bag in result.bags], [0])
+        result = self.run_with_hot_table([interrupted, beat(slot(1, 0, 2, True)), Operation(ept.DRAIN), settle(),
+                                          Operation(ept.REGR, ept.REG_STATUS)])
+        self.assertEqual([(bag.segment, bag.values) for bag in result.bags], [(1, [0] * 64)])
+        self.assertEqual(list(result.reads.values()), [ept.STATUS_TIER])
+
+    def test_reset_window(self):
+        main = Operation(ept.RESET, 16, 0, 1)
+        either = Operation(ept.REGR_EITHER, ept.REG_HOT_SLOTS)
+        hot_slots = Operation(ept.REGR, ept.REG_HOT_SLOTS)
+        result = self.run_with_hot_table([main, either, hot_slots, Operation(ept.REGR_EITHER, ept.REG_ID)])
+        self.assertEqual(list(result.reads.values()), [896, 896, ept.ID_VALUE | ept.ID_VALUE << 32])
+        result = self.run_with_hot_table([main, Operation(ept.REGR, ept.REG_ID), either])
+        self.assertEqual(list(result.reads.values()), [ept.ID_VALUE, 896 | 896 << 32])
+        result = self.run_with_hot_table([main, beat(slot(1, 0, 2, True)), settle(), hot_slots])
+        self.assertEqual(list(result.reads.values()), [896])
+        result = self.run_with_hot_table([Operation(ept.RESET, 16, 0, 2), hot_slots])
+        self.assertEqual(list(result.reads.values()), [896])
+
+        # a read of another value or a write too soon after a main reset is refused
+        interrupted = Operation(ept.REGW_RESET, ept.REG_LOAD_ADDR, 9, 16 << 48 | 1 << 32 | 0x1234)
+        for operations in ([main, hot_slots], [main, Operation(ept.IDLE, ept.RESET_WINDOW_CYCLES - 1), hot_slots],
+                           [main, beat(slot(1, 0, 2, True)), Operation(ept.DRAIN), hot_slots],
+                           [main, write(ept.REG_LOAD_ADDR, 1)], [main, interrupted], [interrupted, hot_slots]):
+            with self.assertRaises(ept.ModelError):
+                self.run_with_hot_table(operations)
         with self.assertRaises(ept.ModelError):
-            self.run_with_hot_table([interrupted, beat(slot(1, 0, 2, True))])
+            ept.run_operations(hot_setup({}) + [Operation(ept.END)], {})
 
     def test_read_check(self):
         image = {}
-        operations = hot_setup(image) + [Operation(ept.REGR, ept.REG_LOAD_SLOT, 0, 12), Operation(ept.END)]
+        operations = [settle()] + hot_setup(image) + [Operation(ept.REGR, ept.REG_LOAD_SLOT, 0, 12), Operation(ept.END)]
         ept.run_operations(operations, image, check_reads=True)
         operations[-2].data = 13
         with self.assertRaises(ept.ModelError):
