@@ -1,0 +1,40 @@
+module ept_lane_column (
+  input  logic               clk,
+  input  logic [7:0]         weight_in,
+  input  logic [3:0][2:0]    digits,
+  input  logic               first,
+  output logic signed [20:0] sum
+);
+
+  logic signed [7:0]       weight;
+  logic signed [3:0][15:0] partial;
+  logic [15:0]             correction;
+  logic signed [15:0]      product;
+
+  // radix-4 booth rows, each digit {negative, two, one} recoded once for all columns
+  always_comb begin
+    correction = '0;
+    for (int k = 0; k < 4; k++) begin
+      logic signed [8:0] magnitude;
+      logic signed [8:0] row;
+      if (digits[k][0]) begin
+        magnitude = 9'(weight);
+      end else if (digits[k][1]) begin
+        magnitude = {weight, 1'b0};
+      end else begin
+        magnitude = '0;
+      end
+      row = digits[k][2] ? ~magnitude : magnitude;
+      partial[k] = 16'(row) <<< (2 * k);
+      correction[2*k] = digits[k][2];
+    end
+  end
+
+  // a bubble carries zero digits, so the sum runs every cycle without an enable
+  always_ff @(posedge clk) begin
+    weight <= weight_in;
+    product <= partial[0] + partial[1] + partial[2] + partial[3] + correction;
+    sum <= first ? 21'(product) : sum + 21'(product);
+  end
+
+endmodule

@@ -1,0 +1,83 @@
+module ept_lane_weights (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         read_valid,
+  input  logic [7:0]   read_row,
+  output logic [511:0] weight_row,
+
+  input  logic         write_valid,
+  input  logic [7:0]   write_row,
+  input  logic [3:0]   write_word,
+  input  logic [31:0]  write_data
+);
+
+  logic [7:0]        address;
+  logic [3:0]        enable;
+  logic [3:0]        write;
+  logic [1:0]        step;
+  logic [3:0]        select;
+  logic [3:0][127:0] merged;
+  logic [3:0][127:0] read_data;
+
+  assign select = 4'b0001 << write_word[3:2];
+
+  // a matrix word is read, merged and written back, since the macro has no write mask
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable <= 4'b0000;
+      write <= 4'b0000;
+      step <= 2'b00;
+    end else begin
+      step <= {step[0], write_valid};
+      if (read_valid) begin
+        enable <= 4'b1111;
+        write <= 4'b0000;
+      end else if (write_valid) begin
+        enable <= select;
+        write <= 4'b0000;
+      end else if (step[1]) begin
+        enable <= select;
+        write <= select;
+      end else begin
+        enable <= 4'b0000;
+        write <= 4'b0000;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      address <= read_row;
+    end else if (write_valid) begin
+      address <= write_row;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      merged[k] = weight_row[128*k +: 128];
+      merged[k][32*write_word[1:0] +: 32] = write_data;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_sram
+    ept_sram u_sram (
+      .clk        (clk),
+      .enable     (enable[k]),
+      .write      (write[k]),
+      .address    (address),
+      .write_data (merged[k]),
+      .read_data  (read_data[k])
+    );
+  end
+
+  // sram output register
+  always_ff @(posedge clk) begin
+    weight_row <= read_data;
+  end
+
+  // the read half of a read-modify-write never meets a projection read
+  assert property (@(posedge clk) disable iff (reset) !(read_valid && (write_valid || step != 2'b00)));
+
+endmodule
