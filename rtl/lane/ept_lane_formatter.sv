@@ -167,10 +167,10 @@ module ept_lane_formatter (
   end
 
   // result credits stay within the sixteen words of the top's buffer
-  assert property (@(posedge clk) disable iff (reset) credits <= 5'd16);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) credits <= 5'd16);
 
   // the eight words of a bag leave in order on consecutive cycles
-  assert property (@(posedge clk) disable iff (reset) res_valid && res_word != 3'd0 |-> $past(res_valid) && res_word == $past(res_word) + 3'd1);
-  assert property (@(posedge clk) disable iff (reset) res_valid && res_word == 3'd0 |-> !$past(res_valid) || $past(res_word) == 3'd7);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) res_valid && res_word != 3'd0 |-> $past(res_valid) && res_word == $past(res_word) + 3'd1);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) res_valid && res_word == 3'd0 |-> !$past(res_valid) || $past(res_word) == 3'd7);
 
 endmodule

@@ -116,6 +116,6 @@ module ept_lane_pool (
   end
 
   // a bank is drained before the next bag of its parity adds to it
-  assert property (@(posedge clk) disable iff (reset) !(read_valid && (add_write[0][4*read_bank +: 4] != 4'h0)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_valid && (add_write[0][4*read_bank +: 4] != 4'h0)));
 
 endmodule

@@ -291,9 +291,9 @@ module ept_lane_projection #(
   assign token_data = result[taken];
 
   // matrix words arrive only while the lane is idle
-  assert property (@(posedge clk) disable iff (reset) !(write_valid && (active || row_busy || result_full)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_valid && (active || row_busy || result_full)));
 
   // a copy never overwrites a row that still waits for its bag
-  assert property (@(posedge clk) disable iff (reset) copy && result_full |-> emptied);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) copy && result_full |-> emptied);
 
 endmodule

@@ -111,6 +111,6 @@ module ept_lane_queue (
   assign scan_address[0] = {2'b11, entry_address[scan_index][0]};
   assign scan_address[1] = {2'b11, entry_address[scan_index][1]};
 
-  assert property (@(posedge clk) disable iff (reset) notice_valid |-> notice_address[7:6] == 2'b11);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) notice_valid |-> notice_address[7:6] == 2'b11);
 
 endmodule

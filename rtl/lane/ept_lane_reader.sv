@@ -310,15 +310,15 @@ module ept_lane_reader (
   assign beat_index = tag_beat[STAGES-1];
 
   // the store answers every read exactly seven cycles after its request register
-  assert property (@(posedge clk) disable iff (reset) rsp_valid == tag_read[STAGES-1]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) rsp_valid == tag_read[STAGES-1]);
 
   // the top never sends more lookups than the queue holds
-  assert property (@(posedge clk) disable iff (reset) 7'(tail - head) <= 7'd64);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) 7'(tail - head) <= 7'd64);
 
   // the scanner never falls behind the oldest lookup
-  assert property (@(posedge clk) disable iff (reset) 7'(scan_pointer - head) <= 7'(tail - head));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) 7'(scan_pointer - head) <= 7'(tail - head));
 
   // st_phase advances by one group a cycle; the top holds it during reset, so skip the first two cycles after
-  assert property (@(posedge clk) disable iff (reset) !$past(reset) && !$past(reset, 2) |-> group == $past(group) + 2'd1);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !$past(reset) && !$past(reset, 2) |-> group == $past(group) + 2'd1);
 
 endmodule

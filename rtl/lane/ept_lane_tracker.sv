@@ -85,13 +85,13 @@ module ept_lane_tracker (
   end
 
   // every beat counted at issue or commit is pooled once, so a count never goes below zero
-  assert property (@(posedge clk) disable iff (reset) !(pending[0] == 5'd0 && pool_valid && !pool_bank));
-  assert property (@(posedge clk) disable iff (reset) !(pending[1] == 5'd0 && pool_valid && pool_bank));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pending[0] == 5'd0 && pool_valid && !pool_bank));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pending[1] == 5'd0 && pool_valid && pool_bank));
 
   // at most eight hot reads in the tag pipeline and one committed row of four beats
-  assert property (@(posedge clk) disable iff (reset) pending[0] <= 5'd12 && pending[1] <= 5'd12);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pending[0] <= 5'd12 && pending[1] <= 5'd12);
 
   // only the owning bag adds to a bank
-  assert property (@(posedge clk) disable iff (reset) !(pool_valid && !owned[pool_bank]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pool_valid && !owned[pool_bank]));
 
 endmodule

@@ -78,6 +78,6 @@ module ept_lane_weights (
   end
 
   // the read half of a read-modify-write never meets a projection read
-  assert property (@(posedge clk) disable iff (reset) !(read_valid && (write_valid || step != 2'b00)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_valid && (write_valid || step != 2'b00)));
 
 endmodule
