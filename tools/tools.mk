@@ -1,0 +1,19 @@
+# synthesis: gatesyn
+SYNTH := gatesyn
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3)
+
+# placement and routing: laypnr, which takes OpenROAD's commands
+PNR := laypnr
+PNR_THREADS := 8
+layout = FLOW_LEVEL=$(1) $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -log build/$(1)/$(2).log -exit $(3)
+
+# pictures: the open OpenROAD, since laypnr draws none
+OPENROAD := openroad
+picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui $(1)
+
+# simulation: Poppy
+SIM := poppy
+simulate = $(SIM) sim --top $(1) --timescale 1ns/1ps --threads 8 $(2)
+
+# equivalence: eqcheck
+EQUIV := eqcheck
