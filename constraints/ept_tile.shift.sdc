@@ -1,0 +1,60 @@
+set period 10000
+
+# shift clocks, one a domain
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name clk_reg -period $period [get_ports clk_reg]
+set_clock_uncertainty -setup 20 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAMs have a typical view only, so they are derated by 10% in place of 5%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# scan enable held high: every register shifts
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# tester budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+set register [at_mean_arrival clk_reg]
+
+# scan: chains 0 to 35 on clk; chain 36 on clk_reg, whose delays replace those of clk
+set_input_delay {*}$main -max 3000 [get_ports scan_in*]
+set_input_delay {*}$main -min 0 [get_ports scan_in*]
+set_output_delay {*}$main -max 3000 [get_ports scan_out*]
+set_output_delay {*}$main -min 0 [get_ports scan_out*]
+set_input_delay {*}$register -max 3000 [get_ports {scan_in[36]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$register -max 3000 [get_ports {scan_out[36]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[36]}]
+
+# functional ports, held by the tester while it shifts
+set_input_delay {*}$main -max 3000 [get_ports {req_valid req_data* bag_ready mem_req_credit mem_rsp_*}]
+set_input_delay {*}$main -min 0 [get_ports {req_valid req_data* bag_ready mem_req_credit mem_rsp_*}]
+set_output_delay {*}$main -max 3000 [get_ports {req_ready bag_valid bag_data* bag_last mem_link_ready mem_req_valid mem_req_addr* mem_req_beats* mem_req_tag*}]
+set_output_delay {*}$main -min 0 [get_ports {req_ready bag_valid bag_data* bag_last mem_link_ready mem_req_valid mem_req_addr* mem_req_beats* mem_req_tag*}]
+set_input_delay {*}$register -max 3000 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$register -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$register -max 3000 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# resets: asserted at once and released through their own synchronizers, so only a bound on the wire is kept
+set_max_delay 667 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 667 -ignore_clock_latency -from [get_ports rst_reg_n]
+set_false_path -hold -from [get_ports rst_reg_n]
+
+# clk and clk_reg are asynchronous: each crossing goes through a synchronizer or a held capture register, and only its skew is bounded
+set_max_delay 667 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay 667 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
