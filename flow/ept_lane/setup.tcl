@@ -1,0 +1,34 @@
+source flow/common.tcl
+set extra_liberty_files {}
+
+# outline
+set utilization 0.64
+# as wide as the top's east arm needs: bank group E and the reorder buffer, four standing pairs
+# of SRAMs (16.72 + 12 + 16.72 um) back to back with 2 um between, and 2 um between the two groups
+set lane_width 189.0
+# taps and the buffers of placement repair, as a share of the synthesized cells (flops at their
+# scan twins' size), from the first placement of the full lane
+set placement_growth 1.05
+
+# layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set supply_pin_layer M6
+
+# macros
+set macro_halo 1.0
+set macro_channel 12.0
+
+# pins, counted from the inner corner
+set pin_reach 60.0
+set store_reach 24.0
+
+# scan
+set scan_domains {clk 0 8}
+set scan_band 5.4
+set synchronizer_first_stages {}
+
+# placement
+set placement_density 0.70

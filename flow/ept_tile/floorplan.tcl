@@ -1,0 +1,140 @@
+source flow/ept_tile/setup.tcl
+
+foreach file $lef_files {
+  read_lef $file
+}
+read_timing
+read_verilog $build/synth.v
+link_design ept_tile
+constrain
+set block [ord::get_db_block]
+
+# outline: the lanes at the corners and the arms between them, on the row and site grid.
+# The lanes' M4 and M5 pins must land on the top's tracks (pitch 0.048 um) in every orientation:
+# with the lane 4 rows over a multiple of 8, the horizontal arm takes 4 rows over a multiple of 8,
+# and the vertical arm as many sites that twice the lane's sites and the arm's are 4 over a multiple of 8.
+set lane_master [[ord::get_db] findMaster ept_lane]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set lane_sites [expr {round($lane_width / $site_width)}]
+set arm_sites [expr {round($arm_width / $site_width)}]
+while {(2 * $lane_sites + $arm_sites) % 8 != 4} {
+  incr arm_sites
+}
+set arm_width [expr {$arm_sites * $site_width}]
+set arm_height [expr {(8 * round(($arm_height / $row_height - 4) / 8.0) + 4) * $row_height}]
+set width [expr {2 * $lane_width + $arm_width}]
+set height [expr {2 * $lane_height + $arm_height}]
+puts "outline: [format %.3f $width] by [format %.3f $height] um, lanes [format %.3f $lane_width] by [format %.3f $lane_height] um"
+
+initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set west_end $lane_width
+set east_start [expr {$lane_width + $arm_width}]
+set south_end $lane_height
+set north_start [expr {$lane_height + $arm_height}]
+
+# lanes at the corners, mirrored so that every inner corner touches the centre
+place_macro -macro_name u_lane0 -location [list 0 $north_start] -orientation R0
+place_macro -macro_name u_lane1 -location [list $east_start $north_start] -orientation MY
+place_macro -macro_name u_lane2 -location {0 0} -orientation MX
+place_macro -macro_name u_lane3 -location [list $east_start 0] -orientation R180
+
+# bank groups and the reorder buffer: two mirrored pairs of standing SRAMs, back to back, each
+# pair's pin edges facing a channel that holds its port and output registers
+set sram [[ord::get_db] findMaster fakeram_256x128]
+set sram_width [ord::dbu_to_microns [$sram getWidth]]
+set sram_height [ord::dbu_to_microns [$sram getHeight]]
+set pair_width [expr {2 * $sram_width + $macro_channel}]
+set pair_gap [expr {2 * $macro_halo}]
+set group_width [expr {2 * $pair_width + $pair_gap}]
+
+proc place_pairs {pairs left bottom} {
+  set x [expr {floor($left / $::site_width) * $::site_width}]
+  set y [expr {floor($bottom / $::row_height) * $::row_height}]
+  foreach {lower upper} $pairs {
+    place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MY
+    place_macro -macro_name [$upper getName] -location [list [expr {$x + $::sram_width + $::macro_channel}] $y] -orientation R0
+    $lower setPlacementStatus FIRM
+    $upper setPlacementStatus FIRM
+    set x [expr {ceil(($x + $::pair_width + $::pair_gap) / $::site_width) * $::site_width}]
+  }
+}
+
+proc sram_instances {pattern} {
+  set found {}
+  foreach inst [instances_of fakeram_256x128] {
+    if {[string match $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# group 0 north, 1 east, 2 south, 3 west, each at the inner end of its arm
+set arm_middle_x [expr {$west_end + $arm_width / 2}]
+set arm_middle_y [expr {$south_end + $arm_height / 2}]
+place_pairs [sram_instances {*g_group\[0\]*}] [expr {$arm_middle_x - $group_width / 2}] $north_start
+place_pairs [sram_instances {*g_group\[1\]*}] $east_start [expr {$arm_middle_y - $sram_height / 2}]
+place_pairs [sram_instances {*g_group\[2\]*}] [expr {$arm_middle_x - $group_width / 2}] [expr {floor(($south_end - $sram_height) / $row_height) * $row_height}]
+place_pairs [sram_instances {*g_group\[3\]*}] [expr {$west_end - $group_width - $site_width}] [expr {$arm_middle_y - $sram_height / 2}]
+
+# reorder buffer at the outer end of the east arm
+place_pairs [sram_instances {u_rob.*}] [expr {$width - $group_width - $site_width}] [expr {$arm_middle_y - $sram_height / 2}]
+
+# the chip network's M7 bands, as routing blockages across the whole tile
+set band_layer [[ord::get_db_tech] findLayer M7]
+for {set band 0} {$band * $network_pitch < $width} {incr band} {
+  set left [expr {$band * $network_pitch}]
+  set right [expr {min($left + $network_band, $width)}]
+  odb::dbObstruction_create $block $band_layer [ord::microns_to_dbu $left] 0 [ord::microns_to_dbu $right] [ord::microns_to_dbu $height]
+}
+
+# pins by edge: request, bag, clocks and resets west in the horizontal arm, memory south, registers and scan north
+set west_pins [lmap port [get_ports {req_* bag_* clk_reg rst_n rst_reg_n}] {get_full_name $port}]
+set south_pins [lmap port [get_ports {mem_*}] {get_full_name $port}]
+set north_pins [lmap port [get_ports {reg_* scan_*}] {get_full_name $port}]
+set_io_pin_constraint -pin_names $west_pins -region left:$south_end-$north_start
+set_io_pin_constraint -pin_names clk -region left:[expr {$arm_middle_y - 1}]-[expr {$arm_middle_y + 1}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:$west_end-$east_start
+set_io_pin_constraint -pin_names $north_pins -region top:$west_end-$east_start
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 0.5 \
+  -exclude right:* -exclude left:0-$south_end -exclude left:$north_start-$height \
+  -exclude bottom:0-$west_end -exclude bottom:$east_start-$width \
+  -exclude top:0-$west_end -exclude top:$east_start-$width
+
+# taps, with rows cut around the lanes and the SRAMs
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# supply grid: rails on M1 and M2 and straps on M5 and M6 in the arms, M7 straps between the bands
+# over the whole tile, M8 and M9 for the bumps, whose M9 straps are the tile's supply pins; the
+# lanes' M6 pins join the M7 straps
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name tile -voltage_domains CORE -pins M9
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 2.0 -pitch $network_pitch -offset [expr {$network_band + 2.0}]
+add_pdn_stripe -grid tile -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid tile -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+# the kit's deck wants 45 nm between V6 cuts and more between V8 cuts than pdngen leaves
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M7 M8}
+add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ept_lane
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 -halo $macro_halo
+add_pdn_connect -grid srams -layers {M4 M5}
+pdngen
+
+save_stage 2_floorplan

@@ -1,0 +1,30 @@
+source flow/common.tcl
+lappend lef_files build/ept_lane/ept_lane.lef
+set extra_liberty_files {build/ept_lane/ept_lane.lib}
+
+# outline: the lanes at the corners, arms between them
+set arm_width 110.0
+set arm_height 110.0
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# macros
+set macro_halo 1.0
+set macro_channel 12.0
+
+# the chip network's share of M7: bands of 64 tracks on a pitch of 192, the first at the west edge
+set network_band 4.096
+set network_pitch 12.288
+
+# scan: four chains on clk, one on clk_reg, after the lanes' 32
+set scan_domains {clk 32 4 clk_reg 36 1}
+set scan_band 5.4
+# the first stage of every ept_sync, as the names of the flat netlist give it
+set synchronizer_first_stages {{(^|\.)stage\[0\]}}
+
+# placement
+set placement_density 0.70

@@ -1,0 +1,6 @@
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+load_stage 3_scan
+
+global_placement -timing_driven -density $placement_density
+
+save_stage 4_global
