@@ -56,8 +56,9 @@ module ept_lane_weights (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      merged[k] = weight_row[128*k +: 128];
-      merged[k][32*write_word[1:0] +: 32] = write_data;
+      for (int w = 0; w < 4; w++) begin
+        merged[k][32*w +: 32] = write_word[1:0] == 2'(w) ? write_data : weight_row[128*k + 32*w +: 32];
+      end
     end
   end
 
