@@ -22,7 +22,7 @@ so.
        read cycles into write cycles while ready is low leaves a consumer that waits for
        ``bag_valid`` waiting forever.
      - serious
-     - An output queue of four beats, with reads issued by room in the queue, counting reads in
+     - An output queue of four beats, with reads started by room in the queue, counting reads in
        flight, whatever ``bag_ready`` is.
      - ``test=stalls`` with ``+ready=random``, and an RTL assertion that the queue never
        overflows
@@ -31,7 +31,7 @@ so.
        lie only in those banks, a returned beat has no bank to go to and is lost, and its lane
        waits forever.
      - serious
-     - The write takes a read bank, and that read is answered with a retry that the lane reissues.
+     - The write takes a read bank, and that read is answered with a retry that the lane sends again.
      - ``test=retry``, which must show retries
    * - R3
      - With 127 bags in flight the tile still accepts beats, and two beats of single-lookup bags

@@ -598,7 +598,7 @@ which serve the shift mode.
      - in
      - 1
      - ``clk``
-     - that read was not done and must be reissued
+     - that read was not done and must be sent again
    * - ``st_rsp_data``
      - in
      - 128
@@ -678,11 +678,11 @@ A request that the lane's request register drives on ``st_req_*`` in cycle ``n``
 
 An answer with ``st_rsp_retry`` high (and ``st_rsp_valid`` high) means that the read did not
 happen because its bank was taken by a staging write. The word is unchanged and, if the request
-had release set, it is not freed. The lane reissues the read at a later turn on the same group,
+had release set, it is not freed. The lane sends the read again at a later turn on the same group,
 at the earliest in cycle ``n + 8``.
 
 A notice on ``stg_*`` in cycle ``n`` means that the word is in the SRAM, and a read of it may be
-issued from cycle ``n + 1``. The lane reads each staged word exactly once, with release set. Hot
+sent from cycle ``n + 1``. The lane reads each staged word exactly once, with release set. Hot
 rows are read with release clear.
 
 The top keeps a count of each lane's free queue entries, which starts at 64, and a write pointer.
@@ -707,7 +707,7 @@ Where requests meet
      - Outcome
    * - a staging write and a lane read on one bank in one cycle
      - Happens only when no bank that is free of reads holds a free staging word. The write takes
-       the bank, the read is answered with a retry and the lane reissues it.
+       the bank, the read is answered with a retry and the lane sends it again.
    * - two lanes on one group
      - Cannot happen, because each group serves one lane per cycle.
    * - a staging write and a read of the same staging word

@@ -141,9 +141,9 @@ Lane
    * - lookup queue
      - Holds up to 64 dispatched lookups in order and returns a credit for each entry it frees.
    * - row reader
-     - Issues at most one store read per cycle, to the group that the lane owns in that cycle. It
+     - Sends at most one store read per cycle, to the group that the lane owns in that cycle. It
        reads a hot row in four consecutive cycles, reads a narrow row's staged words once each,
-       and reissues a read that was answered with a retry.
+       and sends a read that was answered with a retry again.
    * - pooling accumulator
      - Adds one 128-bit beat (16 elements) per cycle into one of two banks of 64 accumulators, so
        that a finished bag drains from one bank while the next bag accumulates in the other.
@@ -258,7 +258,7 @@ A returned memory beat is written into the row store in the cycle in which it re
 the return channel needs neither back-pressure nor a buffer. The stager chooses, from the
 registered station outputs, a bank that no lane reads in that cycle and that holds a free staging
 word. Only when every free word lies in a bank being read does the write take a read bank. That
-read does not happen and is answered in its data slot with a retry, and the lane reissues it at a
+read does not happen and is answered in its data slot with a retry, and the lane sends it again at a
 later turn on the same group. A heavy hot row that is read in each bag keeps one bank of each
 group busy, which is the case that needs the retry.
 
@@ -302,7 +302,7 @@ returns a credit for each word that it frees.
 At one bag every four cycles the four single-port SRAMs are exactly saturated, so access follows a
 fixed two-cycle frame. In a read cycle all four SRAMs read one aligned quad (words 0 to 3 or 4 to
 7) of the head bag into an output queue of four 256-bit beats. In a write cycle all four SRAMs
-write one aligned quad from one lane's result buffer. A read is issued whenever the queue will
+write one aligned quad from one lane's result buffer. A read is started whenever the queue will
 have room for the quad when it lands, counting reads in flight, whatever ``bag_ready`` is, so a
 consumer that waits for ``bag_valid`` is served and a one-cycle stall loses nothing. A read cycle
 becomes a write cycle when the queue cannot take a quad or the head bag is incomplete. RTL

@@ -218,8 +218,8 @@ module ept_lane #(
   logic [1:0]      act_bank;
   logic [1:0]      act_epoch;
   logic [1:0][6:0] act_bag;
-  logic            issue_hot;
-  logic            issue_bank;
+  logic            launch_hot;
+  logic            launch_bank;
   logic            close;
   logic            close_bank;
   logic            pool_valid;
@@ -266,8 +266,8 @@ module ept_lane #(
     .act_bank       (act_bank),
     .act_epoch      (act_epoch),
     .act_bag        (act_bag),
-    .issue_hot      (issue_hot),
-    .issue_bank     (issue_bank),
+    .launch_hot      (launch_hot),
+    .launch_bank     (launch_bank),
     .close          (close),
     .close_bank     (close_bank),
     .st_req_valid   (st_req_valid),
@@ -297,8 +297,8 @@ module ept_lane #(
     .act_bank    (act_bank),
     .act_epoch   (act_epoch),
     .act_bag     (act_bag),
-    .issue_hot   (issue_hot),
-    .issue_bank  (issue_bank),
+    .launch_hot   (launch_hot),
+    .launch_bank  (launch_bank),
     .commit      (commit),
     .commit_bank (commit_bank),
     .close       (close),

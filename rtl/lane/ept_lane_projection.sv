@@ -80,21 +80,21 @@ module ept_lane_projection #(
   logic [4:0]       element;
   logic             last_element;
   logic             last_pass;
-  logic             issue;
+  logic             launch;
   logic             result_full;
   logic             result_leaving;
   logic             committed;
   logic [31:0][7:0] ring;
 
-  // issue d weight rows a pass, passes and rows back to back
+  // launch d weight rows a pass, passes and rows back to back
   assign last_element = element == (engine_two ? 5'd31 : 5'd15);
   assign last_pass = pass == 2'(PASSES - 1);
 
   // the last element of a pass waits while the result register holds an earlier row, because its
   // sums are copied there unconditionally seven cycles later; it may go once the last pooling beat
   // of that row was granted two cycles ago, since that beat is read before the copy
-  assign issue = active && !(last_element && result_full && !result_leaving);
-  assign start = row_complete && (!active || (issue && last_element && last_pass));
+  assign launch = active && !(last_element && result_full && !result_leaving);
+  assign start = row_complete && (!active || (launch && last_element && last_pass));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -105,7 +105,7 @@ module ept_lane_projection #(
       active <= 1'b1;
       pass <= '0;
       element <= '0;
-    end else if (issue) begin
+    end else if (launch) begin
       element <= last_element ? 5'd0 : element + 5'd1;
       if (last_element) begin
         pass <= last_pass ? 2'd0 : pass + 2'd1;
@@ -125,7 +125,7 @@ module ept_lane_projection #(
   always_ff @(posedge clk) begin
     if (start) begin
       ring <= row_data;
-    end else if (issue) begin
+    end else if (launch) begin
       for (int k = 0; k < 31; k++) begin
         ring[k] <= ring[k+1];
       end
@@ -140,7 +140,7 @@ module ept_lane_projection #(
   ept_lane_weights u_weights (
     .clk         (clk),
     .reset       (reset),
-    .read_valid  (issue),
+    .read_valid  (launch),
     .read_row    (engine_base + {3'b000, element}),
     .weight_row  (weight_row),
     .write_valid (write_valid),
@@ -168,9 +168,9 @@ module ept_lane_projection #(
       stage_first <= '0;
       stage_copy <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], issue};
-      stage_first <= {stage_first[2:0], issue && element == 5'd0};
-      stage_copy <= {stage_copy[4:0], issue && last_element};
+      stage_valid <= {stage_valid[1:0], launch};
+      stage_first <= {stage_first[2:0], launch && element == 5'd0};
+      stage_copy <= {stage_copy[4:0], launch && last_element};
     end
   end
 

@@ -38,8 +38,8 @@ module ept_lane_reader (
   output logic [1:0]      act_bank,
   output logic [1:0]      act_epoch,
   output logic [1:0][6:0] act_bag,
-  output logic            issue_hot,
-  output logic            issue_bank,
+  output logic            launch_hot,
+  output logic            launch_bank,
   output logic            close,
   output logic            close_bank,
 
@@ -97,7 +97,7 @@ module ept_lane_reader (
   logic [6:0] fetch_pointer;
   logic       retry;
   logic       retry_hot;
-  logic       issue_open;
+  logic       launch_open;
   logic       pick;
   logic       finished;
   logic       retire;
@@ -126,9 +126,9 @@ module ept_lane_reader (
   assign retry_hot = retry && tag_hot[STAGES-1];
   assign scan_grant = scan_want && !retry;
   assign token_grant = token_request && !retry_hot;
-  assign issue_open = !retry && !scan_grant && !token_grant;
-  assign grant[0] = want[0] && issue_open;
-  assign grant[1] = want[1] && !want[0] && issue_open;
+  assign launch_open = !retry && !scan_grant && !token_grant;
+  assign grant[0] = want[0] && launch_open;
+  assign grant[1] = want[1] && !want[0] && launch_open;
   assign pick = !want[0];
 
   always_comb begin
@@ -141,7 +141,7 @@ module ept_lane_reader (
   end
 
   // retirement of the oldest lookup, from registered state only, so a hot row retires the cycle
-  // after its last word while the next slot goes on issuing
+  // after its last word while the next slot goes on launching
   always_comb begin
     case (slot_kind[0])
       KIND_NONE: finished = slot_held[0];
@@ -164,8 +164,8 @@ module ept_lane_reader (
   assign act_epoch[1] = slot_sequence[1][1];
   assign act_bag[0] = slot_bag[0];
   assign act_bag[1] = slot_bag[1];
-  assign issue_hot = grant[0] || grant[1];
-  assign issue_bank = slot_bank[pick];
+  assign launch_hot = grant[0] || grant[1];
+  assign launch_bank = slot_bank[pick];
   assign close = retire && slot_last[0];
   assign close_bank = slot_bank[0];
 
@@ -239,7 +239,7 @@ module ept_lane_reader (
         tag_token[k] <= 1'b0;
       end
     end else begin
-      tag_read[0] <= retry || scan_grant || issue_hot;
+      tag_read[0] <= retry || scan_grant || launch_hot;
       tag_token[0] <= token_grant;
       for (int k = 1; k < STAGES; k++) begin
         tag_read[k] <= tag_read[k-1];

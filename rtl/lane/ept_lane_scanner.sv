@@ -33,7 +33,7 @@ module ept_lane_scanner (
   logic [1:0][3:0] bank;
   logic [1:0][7:0] address;
   logic            reserved;
-  logic [1:0]      issued;
+  logic [1:0]      launched;
 
   logic            narrow;
   logic            two_beats;
@@ -47,7 +47,7 @@ module ept_lane_scanner (
   assign narrow = loaded && kind[1];
   assign two_beats = kind == KIND_NARROW_32;
   assign needed = {two_beats, 1'b1};
-  assign finished = narrow && ((issued & needed) == needed);
+  assign finished = narrow && ((launched & needed) == needed);
   assign advance = (loaded && !kind[1]) || finished;
   assign next_pointer = advance ? scan_pointer + 7'd1 : scan_pointer;
   assign scan_index = next_pointer[5:0];
@@ -59,7 +59,7 @@ module ept_lane_scanner (
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      ready[b] = narrow && (reserved || row_free) && needed[b] && staged[b] && !issued[b] && bank[b][3:2] == group;
+      ready[b] = narrow && (reserved || row_free) && needed[b] && staged[b] && !launched[b] && bank[b][3:2] == group;
     end
   end
 
@@ -73,17 +73,17 @@ module ept_lane_scanner (
       scan_pointer <= '0;
       loaded <= 1'b0;
       reserved <= 1'b0;
-      issued <= 2'b00;
+      launched <= 2'b00;
     end else begin
       scan_pointer <= next_pointer;
       loaded <= next_pointer != tail;
       if (advance) begin
         reserved <= 1'b0;
-        issued <= 2'b00;
+        launched <= 2'b00;
       end else begin
         reserved <= reserved || row_reserve;
         if (request_grant) begin
-          issued[request_beat] <= 1'b1;
+          launched[request_beat] <= 1'b1;
         end
       end
     end

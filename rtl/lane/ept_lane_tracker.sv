@@ -6,8 +6,8 @@ module ept_lane_tracker (
   input  logic [1:0]      act_bank,
   input  logic [1:0]      act_epoch,
   input  logic [1:0][6:0] act_bag,
-  input  logic            issue_hot,
-  input  logic            issue_bank,
+  input  logic            launch_hot,
+  input  logic            launch_bank,
   input  logic            commit,
   input  logic            commit_bank,
   input  logic            close,
@@ -39,7 +39,7 @@ module ept_lane_tracker (
       claim_first[b] = act_valid[0] && act_bank[0] == 1'(b);
       claim[b] = (!owned[b] || releasing[b]) && (claim_first[b] || (act_valid[1] && act_bank[1] == 1'(b)));
       pending_next[b] = pending[b];
-      if (issue_hot && issue_bank == 1'(b)) begin
+      if (launch_hot && launch_bank == 1'(b)) begin
         pending_next[b] = pending_next[b] + 5'd1;
       end
       if (commit && commit_bank == 1'(b)) begin
@@ -84,7 +84,7 @@ module ept_lane_tracker (
     end
   end
 
-  // every beat counted at issue or commit is pooled once, so a count never goes below zero
+  // every beat counted at launch or commit is pooled once, so a count never goes below zero
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pending[0] == 5'd0 && pool_valid && !pool_bank));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pending[1] == 5'd0 && pool_valid && pool_bank));
 

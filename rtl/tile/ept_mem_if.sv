@@ -72,8 +72,8 @@ module ept_mem_if (
   logic                    load_finished;
   logic [9:0]              beat_slot;
 
-  logic                    load_issue;
-  logic                    narrow_issue;
+  logic                    load_launch;
+  logic                    narrow_launch;
   logic                    send;
   logic [8:0]              requests_outstanding;
   logic                    last_beat;
@@ -111,7 +111,7 @@ module ept_mem_if (
 
   // narrow request queue
   assign push = narrow_valid & narrow_ready;
-  assign queue_count_next = queue_count + 4'(push) - 4'(narrow_issue);
+  assign queue_count_next = queue_count + 4'(push) - 4'(narrow_launch);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,7 +121,7 @@ module ept_mem_if (
       narrow_ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 3'(push);
-      read_pointer <= read_pointer + 3'(narrow_issue);
+      read_pointer <= read_pointer + 3'(narrow_launch);
       queue_count <= queue_count_next;
       narrow_ready <= queue_count_next != 4'(DEPTH);
     end
@@ -143,8 +143,7 @@ module ept_mem_if (
   // the eight-bit tag names the row
   assign load_rows_left = load_row < load_count && load_row_slot < {1'b0, hot_slots};
   assign epoch_ready = load_row[7:0] != 8'd0 || requests_outstanding == 9'd0;
-  assign load_finished = loading && !load_rows_left && requests_outstanding == 9'd0
-                      && !response_valid && !stager_busy;
+  assign load_finished = loading && !load_rows_left && requests_outstanding == 9'd0 && !stager_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,7 +161,7 @@ module ept_mem_if (
       load_row_slot <= {1'b0, load_slot};
       load_row_addr <= load_addr;
       load_epoch <= 2'd0;
-    end else if (load_issue) begin
+    end else if (load_launch) begin
       load_row <= load_row + 11'd1;
       load_row_slot <= load_row_slot + 11'd1;
       load_row_addr <= load_row_addr + 32'd4;
@@ -170,12 +169,12 @@ module ept_mem_if (
     end
   end
 
-  // request issue
-  assign load_issue = loading && load_rows_left && epoch_ready && credits != 6'd0;
-  assign narrow_issue = !loading && queue_count != 4'd0 && credits != 6'd0
+  // request launch
+  assign load_launch = loading && load_rows_left && epoch_ready && credits != 6'd0;
+  assign narrow_launch = !loading && queue_count != 4'd0 && credits != 6'd0
                      && (head_two_beats ? staging_two : staging_one);
-  assign send = load_issue | narrow_issue;
-  assign reserve_beats = narrow_issue ? {head_two_beats, ~head_two_beats} : 2'd0;
+  assign send = load_launch | narrow_launch;
+  assign reserve_beats = narrow_launch ? {head_two_beats, ~head_two_beats} : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,7 +185,7 @@ module ept_mem_if (
   end
 
   always_ff @(posedge clk) begin
-    if (load_issue) begin
+    if (load_launch) begin
       mem_req_addr <= load_row_addr;
       mem_req_beats <= 2'd2;
       mem_req_tag <= load_row[7:0];
@@ -247,8 +246,8 @@ module ept_mem_if (
     if (!rst_n) begin
       store_idle <= 1'b0;
     end else begin
-      store_idle <= !push && queue_count == 4'd0 && requests_outstanding == 9'd0 && !response_valid
-                 && !stager_busy && !loading && !load_start;
+      store_idle <= !push && queue_count == 4'd0 && requests_outstanding == 9'd0 && !stager_busy
+                 && !loading && !load_start;
     end
   end
 
