@@ -94,12 +94,15 @@ module ept_store_tb;
   int           credits_owed = 0;
   int           credit_start = -1;
   int           initial_credits = 0;
+  int           extra_credits = 0;
+  bit           credits_frozen = 1'b0;
   int           return_index = -1;
   int           return_beat = 0;
   memory_request_t return_request;
 
   bit           reset_released = 1'b0;
   int           reset_cycles = 0;
+  int           last_beat_cycle = -100;
   int           hot_slots_request = 896;
   bit           load_requested = 1'b0;
   bit           load_finished = 1'b0;
@@ -206,7 +209,11 @@ module ept_store_tb;
         initial_credits++;
         credits_held++;
         mem_req_credit <= 1'b1;
-      end else if (credits_owed > 0 && $urandom_range(0, 3) != 0) begin
+      end else if (extra_credits > 0) begin
+        extra_credits--;
+        credits_held++;
+        mem_req_credit <= 1'b1;
+      end else if (credits_owed > 0 && !credits_frozen && $urandom_range(0, 3) != 0) begin
         credits_owed--;
         credits_held++;
         mem_req_credit <= 1'b1;
@@ -467,6 +474,7 @@ module ept_store_tb;
     end
     written_bank[cycle % 16] = -1;
     if (rst_n) begin
+      idle_check();
       memory_step();
       response_step();
       notice_step();
@@ -481,6 +489,16 @@ module ept_store_tb;
       $finish;
     end
   end
+
+  // the store is idle only with nothing at the memory or in its pipeline
+  task automatic idle_check();
+    if (store_idle && (memory_queue.size() > 0 || return_index >= 0 || cycle - 1 - last_beat_cycle <= 5)) begin
+      fail("store_idle while a request or beat is in flight");
+    end
+    if (mem_rsp_valid) begin
+      last_beat_cycle = cycle - 1;
+    end
+  endtask
 
   // main reset: nothing is offered, and the bench forgets every staged word
   task automatic reset_step();
@@ -670,6 +688,37 @@ module ept_store_tb;
     front_end_on = 1'b0;
     wait_idle();
     $display("after a reset: %0d reads, %0d staged, %0d retries", reads_done, staged, retries);
+
+    // a controller that grants more than 63 credits: the count holds at 63
+    while (credits_owed > 0) begin
+      @(posedge clk);
+    end
+    credits_frozen = 1'b1;
+    extra_credits = 60;
+    repeat (100) @(posedge clk);
+    one_beat_only = 1'b1;
+    front_end_percent = 100;
+    front_end_budget = 70;
+    begin
+      int sent_before;
+      sent_before = requests_sent;
+      front_end_on = 1'b1;
+      repeat (1000) @(posedge clk);
+      if (requests_sent - sent_before != 63) begin
+        fail($sformatf("%0d requests sent against a count of 63 credits", requests_sent - sent_before));
+      end
+      // the store dropped the 13 credits above 63
+      credits_held = 0;
+      credits_frozen = 1'b0;
+      while (front_end_budget != 0) begin
+        @(posedge clk);
+      end
+      front_end_on = 1'b0;
+      wait_idle();
+      if (requests_sent - sent_before != 70) begin
+        fail($sformatf("%0d of 70 requests sent after the credits came back", requests_sent - sent_before));
+      end
+    end
 
     for (int lane = 0; lane < 4; lane++) begin
       for (int pair = 0; pair < 8; pair++) begin
