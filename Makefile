@@ -13,7 +13,7 @@ LANE_RTL := $(COMMON_RTL) $(wildcard rtl/lane/*.sv)
 TILE_RTL := $(LANE_RTL) $(wildcard rtl/tile/*.sv)
 
 .PHONY: synth floorplan place lane-synth tile-synth lane-floorplan tile-floorplan lane-place tile-place \
-        tile-route bench check-floorplan check-floorplan-bad early
+        lane-route tile-final tile-route bench check-floorplan check-floorplan-bad early
 
 synth: lane-synth tile-synth
 floorplan: lane-floorplan tile-floorplan
@@ -54,15 +54,65 @@ build/%/5_stitch.odb: build/%/4_global.odb $$(SETTINGS) flow/stitch.tcl flow/sca
 build/%/6_placed.odb: build/%/5_stitch.odb $$(SETTINGS) flow/detail_place.tcl
 	$(call layout,$*,6_placed,flow/detail_place.tcl)
 
-# the lane as the top sees it: abstract and timing view of its placed database
-FLOORPLAN_INPUTS_ept_tile := build/ept_lane/ept_lane.lef build/ept_lane/ept_lane.lib
-build/ept_lane/ept_lane.lef build/ept_lane/ept_lane.lib &: build/ept_lane/6_placed.odb flow/abstract.tcl
-	$(call layout,ept_lane,abstract,flow/abstract.tcl)
+build/%/7_clock.odb: build/%/6_placed.odb $$(SETTINGS) flow/clock.tcl flow/%/clock.tcl
+	$(call layout,$*,7_clock,flow/clock.tcl)
+
+build/%/8_repair.odb: build/%/7_clock.odb $$(SETTINGS) flow/repair.tcl
+	$(call layout,$*,8_repair,flow/repair.tcl)
+
+build/%/9_global.odb: build/%/8_repair.odb $$(SETTINGS) flow/global_route.tcl
+	$(call layout,$*,9_global,flow/global_route.tcl)
+
+build/%/10_routed.odb: build/%/9_global.odb $$(SETTINGS) flow/detail_route.tcl
+	$(call layout,$*,10_routed,flow/detail_route.tcl)
+
+build/%/11_route_repair.odb: build/%/10_routed.odb $$(SETTINGS) flow/route_repair.tcl
+	$(call layout,$*,11_route_repair,flow/route_repair.tcl)
+
+build/%/12_filled.odb: build/%/11_route_repair.odb $$(SETTINGS) flow/fill.tcl
+	$(call layout,$*,12_filled,flow/fill.tcl)
+
+# the last misses mended on the routed database, against sign-off's extraction where a run left one
+build/%/13_eco.odb: build/%/12_filled.odb $$(SETTINGS) flow/eco.tcl flow/%/eco.tcl
+	$(call layout,$*,13_eco,flow/eco.tcl)
+
+build/%/final.odb build/%/final.def build/%/final.v: build/%/13_eco.odb $$(SETTINGS) flow/final.tcl
+	$(call layout,$*,final,flow/final.tcl)
+
+# the routed layout streamed with the kit's cells; the SRAMs have no layout and stay black boxes
+PYTHON_EXE ?= python3
+CELL_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEF = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+             asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+GDS_INPUTS_ept_tile := build/ept_lane/ept_lane.lef build/ept_lane/final.gds
+build/%/final.gds: build/%/final.def flow/gds_merge.py $$(GDS_INPUTS_$$*)
+	$(PYTHON_EXE) flow/gds_merge.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(CELL_LEF) $(filter %.lef,$(GDS_INPUTS_$*)) --gds $(CELL_GDS) $(filter %.gds,$(GDS_INPUTS_$*)) \
+	  --allow-empty 'fakeram_256x128' --out $@ 2>&1 | tee build/$*/final_gds.log
+
+lane-route: build/ept_lane/final.gds build/ept_lane/ept_lane.lef build/ept_lane/ept_lane_SS.lib build/ept_lane/ept_lane_TT.lib build/ept_lane/ept_lane_FF.lib
+tile-final: build/ept_tile/final.gds
+
+# the routed lane as the top sees it: its abstract, and a timing view for each corner, each
+# written in a session of its own from constraints without the port drivers
+FLOORPLAN_INPUTS_ept_tile := build/ept_lane/ept_lane.lef build/ept_lane/ept_lane_SS.lib \
+  build/ept_lane/ept_lane_TT.lib build/ept_lane/ept_lane_FF.lib
+build/ept_lane/abstract.sdc: constraints/ept_lane.func.sdc
+	grep -v set_driving_cell $< > $@
+
+build/ept_lane/ept_lane_%.lib: build/ept_lane/final.odb build/ept_lane/abstract.sdc flow/abstract.tcl
+	FLOW_CORNER=$* $(call layout,ept_lane,abstract_$*,flow/abstract.tcl)
+
+build/ept_lane/ept_lane.lef: build/ept_lane/ept_lane_SS.lib
 
 # global route of the placed top, with its congestion map
 tile-route: build/ept_tile/7_route_check.odb
 build/ept_tile/7_route_check.odb: build/ept_tile/6_placed.odb flow/common.tcl flow/ept_tile/setup.tcl flow/route_check.tcl
 	$(call layout,ept_tile,7_route_check,flow/route_check.tcl)
+
+# pictures of the routed levels
+runs/%_layout.png: build/%/final.def flow/layout_picture.tcl
+	FLOW_LEVEL=$* $(call picture,flow/layout_picture.tcl)
 
 runs/ept_tile_congestion.png: build/ept_tile/6_placed.odb flow/congestion_picture.tcl
 	FLOW_LEVEL=ept_tile $(call picture,flow/congestion_picture.tcl)
@@ -95,3 +145,167 @@ check-floorplan-bad:
 early: build/ept_lane/6_placed.odb build/ept_tile/6_placed.odb
 	signoff run signoff/ept_lane.toml --early build/ept_lane/6_placed.def
 	signoff run signoff/ept_tile.toml --early build/ept_tile/6_placed.def
+
+# project checks
+include tools/checks.mk
+
+CHECKS := build/checks
+LEVELS := ept_lane ept_tile
+GATE_MODELS := $(CHECKS)/cells/asap7_cells.v rtl/models/fakeram_256x128.sv
+
+.PHONY: check-netlists check-views equiv check-scan check-xprop flat-sessions flat-timing bank-table check-targets signoff \
+        check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-targets-bad check-bad
+
+# the latest layout stage of a level, chosen when the recipe runs
+latest_stage = stage=$$(ls -v build/$(1)/[0-9]*_*.odb build/$(1)/final.odb 2>/dev/null | grep -v _check | tail -1); \
+  test -n "$$stage" || { echo "FAIL  no placed or later database of $(1)"; exit 1; }; stage=$$(basename $$stage .odb)
+
+# netlists of both levels' latest stages, and with check-views their parasitics
+level_views = \
+	mkdir -p $(CHECKS)/views; \
+	for level in $(LEVELS); do \
+	  $(call latest_stage,$$level); \
+	  FLOW_LEVEL=$$level VIEW_STAGE=$$stage VIEW_DIR=$(CHECKS)/views VIEW_THREADS=$(CHECK_THREADS) VIEW_PARASITICS=$(1) \
+	    $(call check_layout,$(CHECKS)/views/$$level.log,scripts/level_views.tcl) | grep "^netlist of\|^parasitics of" || exit 1; \
+	done
+
+check-netlists:
+	$(call level_views,0)
+
+check-views:
+	$(call level_views,1)
+
+$(CHECKS)/cells/asap7_cells.v: scripts/cell_models.py
+	python3 scripts/cell_models.py --out $@
+
+# the last netlist of each level against the RTL, scan held off
+equiv: check-netlists
+	$(call equivalence,--level ept_lane --netlist $(CHECKS)/views/ept_lane.v --stages build/ept_lane/stages --out $(CHECKS)/equiv/ept_lane)
+	$(call equivalence,--level ept_tile --netlist $(CHECKS)/views/ept_tile.v --stages build/ept_tile/stages --out $(CHECKS)/equiv/ept_tile)
+
+# a random pattern through every chain of the stitched netlists, lanes included at the top
+check-scan: check-netlists $(CHECKS)/cells/asap7_cells.v
+	mkdir -p $(CHECKS)/scan
+	python3 scripts/gate_bench.py scan --top ept_lane --netlist $(CHECKS)/views/ept_lane.v \
+	  --chains build/ept_lane/scan_chains.txt --out $(CHECKS)/scan/ept_lane.sv
+	python3 scripts/gate_bench.py scan --top ept_tile --netlist $(CHECKS)/views/ept_tile.v \
+	  --chains build/ept_tile/scan_chains.txt --lane-chains build/ept_lane/scan_chains.txt --out $(CHECKS)/scan/ept_tile.sv
+	$(call simulate_gates,gate_bench,$(GATE_MODELS) $(CHECKS)/views/ept_lane.v $(CHECKS)/scan/ept_lane.sv) > $(CHECKS)/scan/ept_lane.log 2>&1
+	$(call simulate_gates,gate_bench,$(GATE_MODELS) $(CHECKS)/views/ept_lane.v $(CHECKS)/views/ept_tile.v $(CHECKS)/scan/ept_tile.sv) > $(CHECKS)/scan/ept_tile.log 2>&1
+	for level in $(LEVELS); do \
+	  grep "^chain .* flops" $(CHECKS)/scan/$$level.log | sed "s/^/      $$level: /"; \
+	  tail -1 $(CHECKS)/scan/$$level.log | grep -q "^SCAN PASS" && echo "ok    $$level: every chain shifts" \
+	    || { echo "FAIL  $$level: scan shift (see $(CHECKS)/scan/$$level.log)"; exit 1; }; \
+	done
+
+# no control output unknown after reset, four-state, on the synthesized netlists
+check-xprop: build/ept_lane/synth.v build/ept_tile/synth.v $(CHECKS)/cells/asap7_cells.v
+	mkdir -p $(CHECKS)/xprop
+	python3 scripts/gate_bench.py reset --top ept_lane --netlist build/ept_lane/synth.v --out $(CHECKS)/xprop/ept_lane.sv
+	python3 scripts/gate_bench.py reset --top ept_tile --netlist build/ept_tile/synth.v --out $(CHECKS)/xprop/ept_tile.sv
+	$(call simulate_gates,gate_bench,$(GATE_MODELS) build/ept_lane/synth.v $(CHECKS)/xprop/ept_lane.sv) > $(CHECKS)/xprop/ept_lane.log 2>&1
+	$(call simulate_gates,gate_bench,$(GATE_MODELS) build/ept_lane/synth.v build/ept_tile/synth.v $(CHECKS)/xprop/ept_tile.sv) > $(CHECKS)/xprop/ept_tile.log 2>&1
+	for level in $(LEVELS); do \
+	  grep "sampled\|unknown in" $(CHECKS)/xprop/$$level.log | sed "s/^/      $$level: /"; \
+	  tail -1 $(CHECKS)/xprop/$$level.log | grep -q "^RESET PASS" && echo "ok    $$level: every control output known after reset" \
+	    || { echo "FAIL  $$level: a control output is unknown after reset (see $(CHECKS)/xprop/$$level.log)"; exit 1; }; \
+	done
+
+# flat timing of the lanes under the top, each mode at the slow and fast corners
+FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
+flat-sessions: check-views
+	mkdir -p $(CHECKS)/flat
+	for session in $(FLAT_SESSIONS); do \
+	  FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} FLAT_VIEWS=$(CHECKS)/views FLAT_THREADS=$(CHECK_THREADS) \
+	  FLAT_SDC=constraints/ept_tile.$${session%_*}.sdc FLAT_RESULT=$(CHECKS)/flat/$$session.txt \
+	    $(call check_layout,$(CHECKS)/flat/$$session.log,scripts/flat_timing.tcl) | tail -1 || exit 1; \
+	done
+
+flat-timing: flat-sessions
+	python3 scripts/timing_report.py flat --results $(CHECKS)/flat --sessions $(FLAT_SESSIONS)
+
+# the hand-off table of the row-store read: every lane and bank, every stage, setup and hold
+bank-table: flat-sessions
+	python3 scripts/timing_report.py banks --results $(CHECKS)/flat --sessions func_ss func_ff --table $(CHECKS)/bank_table.csv
+
+# targets that sign-off does not measure, on the latest stage of each level
+check-targets:
+	$(call latest_stage,ept_lane); lane=build/ept_lane/$$stage.def; \
+	$(call latest_stage,ept_tile); tile=build/ept_tile/$$stage.def; \
+	status=0; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level ept_lane --def $$lane || status=1; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level ept_tile --def $$tile || status=1; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_targets.py --lane-def $$lane --tile-def $$tile \
+	  --lane-lef build/ept_lane/ept_lane.lef --tile-report build/signoff/ept_tile/report.json \
+	  --lane-report build/signoff/ept_lane/report.json --sdc constraints/*.sdc || status=1; \
+	exit $$status
+
+# sign-off of both levels and the project's checks; a miss listed in signoff/pending leaves it open
+PROJECT_CHECKS := equiv check-scan check-xprop flat-timing bank-table check-targets
+signoff: build/ept_lane/final.gds build/ept_tile/final.gds
+	mkdir -p $(CHECKS)
+	signoff run signoff/ept_lane.toml 2>&1 | tee $(CHECKS)/signoff_ept_lane.log; echo $$? > $(CHECKS)/signoff_ept_lane.status
+	signoff run signoff/ept_tile.toml 2>&1 | tee $(CHECKS)/signoff_ept_tile.log; echo $$? > $(CHECKS)/signoff_ept_tile.status
+	status=0; \
+	for level in $(LEVELS); do \
+	  test "$$(cat $(CHECKS)/signoff_$$level.status)" = 0 || status=1; \
+	  echo "$$(tail -1 $(CHECKS)/signoff_$$level.log)"; \
+	done; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then echo "pass  $$check"; \
+	  elif grep -q "^$$check " signoff/pending; then echo "open  $$check (listed in signoff/pending)"; \
+	  else echo "FAIL  $$check (see $(CHECKS)/$$check.log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+# each check fails on a bad input
+check-equiv-bad: check-netlists
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/netlist_edit.py --netlist $(CHECKS)/views/ept_lane.v --edit tests/cases/equiv_bad/ept_lane.edit \
+	  --out $(CHECKS)/bad/ept_lane.v
+	! $(call equivalence,--level ept_lane --netlist $(CHECKS)/bad/ept_lane.v --stages build/ept_lane/stages --out $(CHECKS)/bad/equiv)
+
+check-scan-bad: $(CHECKS)/cells/asap7_cells.v
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/gate_bench.py scan --top scan_bad --netlist tests/cases/scan_bad/netlist.v \
+	  --chains tests/cases/scan_bad/scan_chains.txt --out $(CHECKS)/bad/scan.sv
+	$(call simulate_gates,gate_bench,$(GATE_MODELS) tests/cases/scan_bad/netlist.v $(CHECKS)/bad/scan.sv) | tee $(CHECKS)/bad/scan.log
+	tail -1 $(CHECKS)/bad/scan.log | grep -q "^SCAN FAIL"
+
+check-xprop-bad: $(CHECKS)/cells/asap7_cells.v
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/gate_bench.py reset --top reset_bad --netlist tests/cases/reset_bad/netlist.v --out $(CHECKS)/bad/reset.sv
+	$(call simulate_gates,gate_bench,$(GATE_MODELS) tests/cases/reset_bad/netlist.v $(CHECKS)/bad/reset.sv) | tee $(CHECKS)/bad/reset.log
+	tail -1 $(CHECKS)/bad/reset.log | grep -q "^RESET FAIL"
+
+check-flat-bad: check-views
+	mkdir -p $(CHECKS)/bad/flat
+	FLAT_MODE=func FLAT_CORNER=ss FLAT_VIEWS=$(CHECKS)/views FLAT_THREADS=$(CHECK_THREADS) \
+	FLAT_SDC=tests/cases/flat_bad/ept_tile.func.sdc FLAT_RESULT=$(CHECKS)/bad/flat/func_ss.txt \
+	  $(call check_layout,$(CHECKS)/bad/flat/func_ss.log,scripts/flat_timing.tcl)
+	! python3 scripts/timing_report.py flat --results $(CHECKS)/bad/flat --sessions func_ss
+	! python3 scripts/timing_report.py banks --results $(CHECKS)/bad/flat --sessions func_ss --table $(CHECKS)/bad/flat/bank_table.csv
+
+check-targets-bad:
+	! $(OPENROAD) -python -no_splash -exit scripts/check_targets.py --tile-def tests/cases/targets_bad/ept_tile.def \
+	  --tile-report tests/cases/targets_bad/ept_tile.report.json --lane-report tests/cases/targets_bad/ept_lane.report.json \
+	  --sdc tests/cases/targets_bad/ept_tile.sdc
+
+check-bad: check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-targets-bad
+
+# continuous integration: the function checks, the flow at full size through detailed routing, and
+# the checks that hold the placed and routed levels to their targets
+.PHONY: ci ci-function ci-flow
+ci: ci-function ci-flow
+
+ci-function:
+	python3 model/test_ept_model.py
+	signoff run signoff/ept_tile.toml --only lock,design,bench,mutants,coverage --out build/ci/function
+
+ci-flow: lane-route tile-final
+	$(MAKE) check-floorplan check-floorplan-bad
+	signoff run signoff/ept_lane.toml --early build/ept_lane/6_placed.def --out build/ci/ept_lane.early
+	signoff run signoff/ept_tile.toml --early build/ept_tile/6_placed.def --out build/ci/ept_tile.early
+	python3 scripts/check_routed.py --level ept_lane
+	python3 scripts/check_routed.py --level ept_tile
+	$(MAKE) equiv

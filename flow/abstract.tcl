@@ -1,7 +1,17 @@
 source flow/$::env(FLOW_LEVEL)/setup.tcl
-load_stage 6_placed
+set ::clock_tree_built 1
+set corner $::env(FLOW_CORNER)
 
-# the lane as the top sees it until its routed views exist
-estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
-write_timing_model -library_name $level $build/$level.lib
+# one corner a session: with several loaded, every view would take the slow clock-to-output
+foreach file [corner_libraries $corner] {
+  read_liberty $file
+}
+read_db $build/final.odb
+read_sdc $build/abstract.sdc
+source $platform/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}

@@ -11,17 +11,25 @@ set lef_files [list \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $platform/lef/fakeram_256x128.lef]
 
-# slow corner: synthesis maps to LVT and RVT, and repair may take SLVT on late paths
-set liberty_files {}
-foreach vt {L R SL} {
-  lappend liberty_files \
-    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+# libraries of a corner: LVT and RVT as synthesis maps them, SLVT for repair on late paths, and
+# the SRAM's typical view at every corner
+proc corner_libraries {corner} {
+  set files {}
+  foreach vt {L R SL} {
+    lappend files \
+      $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+      $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+      $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  lappend files $::platform/lib/NLDM/fakeram_256x128.lib
+  return $files
 }
-lappend liberty_files $platform/lib/NLDM/fakeram_256x128.lib
+set liberty_files [corner_libraries SS]
+
+# hardened blocks' views by corner, where a level has some
+set block_liberty {}
 
 # cells that repair may not add: DFFHQx4 has no scan twin, the rest are the platform's bars
 set barred_cells {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DHL* DLL*}
@@ -40,17 +48,53 @@ proc read_timing {} {
   }
 }
 
+# from the clock tree on: setup at the slow corner, hold at the slow and the fast one
+proc read_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set files [corner_libraries $corner]
+    if {[dict exists $::block_liberty $corner]} {
+      lappend files {*}[dict get $::block_liberty $corner]
+    }
+    foreach file $files {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
 proc constrain {} {
   read_sdc constraints/$::level.func.sdc
-  source $::platform/setRC.tcl
+  set_wire_values
   set_dont_use $::barred_cells
 }
 
-proc load_stage {stage} {
-  read_timing
+proc set_wire_values {} {
+  source $::platform/setRC.tcl
+  # clock wires are estimated on M5, whose resistance is a third of the platform's clock figure
+  set_wire_rc -clock -layer M5
+}
+
+proc load_stage {stage {corners {}}} {
+  if {[llength $corners] > 0} {
+    read_corners $corners
+  } else {
+    read_timing
+  }
   read_db $::build/$stage.odb
   constrain
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# A routed stage is extracted before its constraints are read, so that the port budgets count
+# from the mean clock arrival of the routed tree.
+proc load_routed_stage {stage corners} {
+  read_corners $corners
+  read_db $::build/$stage.odb
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_wire_values
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+  read_sdc constraints/$::level.func.sdc
+  set_dont_use $::barred_cells
 }
 
 proc save_stage {stage} {
@@ -71,4 +115,44 @@ proc instances_of {master_name} {
 # odb keeps the netlist's escapes, as in g_bank\[0\]
 proc plain_name {inst} {
   string map {\\ {}} [$inst getName]
+}
+
+# A macro's clock pin joins the branch above the leaf of its nearest register, through a buffer
+# of the leaf's own size, so that the macro is clocked with the registers around it.
+proc hang_on_register_tree {macros clock_pin} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$inst getMaster] isCore]} {
+      lappend registers $inst
+    }
+  }
+  foreach macro $macros {
+    set pin [$macro findITerm $clock_pin]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    foreach register $registers {
+      lassign [$register getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $register
+        set best_distance $distance
+      }
+    }
+    set leaf [[[$best findITerm CLK] getNet] getFirstOutput]
+    set leaf_buffer [$leaf getInst]
+    set branch [[$leaf_buffer findITerm A] getNet]
+    $pin connect $branch
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins "[get_full_name [sta::find_instance [$macro getName]]]/$clock_pin"] \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] -buffer_name macro_clock -net_name macro_clock
+    puts "clock: [plain_name $macro] hangs on [$branch getName] beside [plain_name $best]"
+  }
+}
+
+# fillers after routing, in each flavour, since a gap takes the implant of the cells beside it;
+# they hold no metal but the rails
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }

@@ -205,12 +205,14 @@ def check_layers(block, wanted, top, label):
         wire = net.getWire()
         if wire is None:
             continue
-            shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            if not shape.isVia() and layer_index(shape.getTechLayer().getName()) > layer_index(top):
-                above.add(net.getName())
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path, piece = odb.dbWirePath(), odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                if not shape.isVia() and layer_index(shape.getTechLayer().getName()) > layer_index(top):
+                    above.add(net.getName())
     check(not above, f"{label}: no signal wire above {top}")
 
 

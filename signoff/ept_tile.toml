@@ -18,11 +18,13 @@ sdc = ["constraints/ept_tile.shift.sdc"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
-# the hardened lane, four copies; its timing views per corner come with its routed layout
+# the hardened lane, four copies: the routed lane's abstract, its GDS, and a timing view for each
+# corner written in a session of its own from constraints without the port drivers
 [[macro]]
 name = "ept_lane"
 lef = "build/ept_lane/ept_lane.lef"
 gds = "build/ept_lane/final.gds"
+lib = { slow = "build/ept_lane/ept_lane_SS.lib", typical = "build/ept_lane/ept_lane_TT.lib", fast = "build/ept_lane/ept_lane_FF.lib" }
 
 # resets
 [[crossing]]

@@ -62,8 +62,16 @@ set_io_pin_constraint -pin_names $store_pins -region right:0-$store_reach
 set_io_pin_constraint -pin_names $result_pins -region right:$store_reach-$pin_reach
 set_io_pin_constraint -pin_names $staging_pins -region bottom:[expr {$width - $store_reach}]-$width
 set_io_pin_constraint -pin_names $dispatch_pins -region bottom:[expr {$width - $pin_reach}]-[expr {$width - $store_reach}]
+# the M5 supply straps reach the south edge, so the M5 pins keep clear of each pair of them
+set strap_exclusions {}
+for {set x 0.3} {$x < $width} {set x [expr {$x + 5.4}]} {
+  lappend strap_exclusions -exclude bottom:[format %.3f [expr {$x - 0.2}]]-[format %.3f [expr {$x + 0.512}]]
+}
+# three tracks between pins, so that the top's router can lead every wire away from the edge
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 0.5 \
-  -exclude top:* -exclude left:* -exclude right:$pin_reach-$height -exclude bottom:0-[expr {$width - $pin_reach}]
+  -min_distance 3 -min_distance_in_tracks \
+  -exclude top:* -exclude left:* -exclude right:$pin_reach-$height -exclude bottom:0-[expr {$width - $pin_reach}] \
+  {*}$strap_exclusions
 
 # taps, with rows cut around the macros
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -32,3 +32,11 @@ set synchronizer_first_stages {}
 
 # placement
 set placement_density 0.70
+
+# repair after the tree: a margin on setup and hold for extraction, and for hold in flat timing
+set setup_margin 10
+set hold_margin 10
+
+# routing: a quarter of each layer's tracks is held back from the global route, and a tenth of M6,
+# whose supply straps already block a third of its tracks
+set routing_adjustment {M2-M5 0.25 M6 0.10}

@@ -100,10 +100,17 @@ set_io_pin_constraint -pin_names $west_pins -region left:$south_end-$north_start
 set_io_pin_constraint -pin_names clk -region left:[expr {$arm_middle_y - 1}]-[expr {$arm_middle_y + 1}]
 set_io_pin_constraint -pin_names $south_pins -region bottom:$west_end-$east_start
 set_io_pin_constraint -pin_names $north_pins -region top:$west_end-$east_start
+# the M5 supply straps reach the north and south edges, so the M5 pins keep clear of each pair of them
+set strap_exclusions {}
+for {set x 0.3} {$x < $width} {set x [expr {$x + 5.4}]} {
+  foreach edge {bottom top} {
+    lappend strap_exclusions -exclude $edge:[format %.3f [expr {$x - 0.2}]]-[format %.3f [expr {$x + 0.512}]]
+  }
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 0.5 \
   -exclude right:* -exclude left:0-$south_end -exclude left:$north_start-$height \
   -exclude bottom:0-$west_end -exclude bottom:$east_start-$width \
-  -exclude top:0-$west_end -exclude top:$east_start-$width
+  -exclude top:0-$west_end -exclude top:$east_start-$width {*}$strap_exclusions
 
 # taps, with rows cut around the lanes and the SRAMs
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -1,6 +1,7 @@
 source flow/common.tcl
 lappend lef_files build/ept_lane/ept_lane.lef
-set extra_liberty_files {build/ept_lane/ept_lane.lib}
+set extra_liberty_files {build/ept_lane/ept_lane_SS.lib}
+set block_liberty {SS build/ept_lane/ept_lane_SS.lib TT build/ept_lane/ept_lane_TT.lib FF build/ept_lane/ept_lane_FF.lib}
 
 # outline: the lanes at the corners, arms between them
 set arm_width 110.0
@@ -28,3 +29,11 @@ set synchronizer_first_stages {{(^|\.)stage\[0\]}}
 
 # placement
 set placement_density 0.70
+
+# repair after the tree: a margin on setup and hold for extraction, and for hold in flat timing
+set setup_margin 10
+set hold_margin 10
+
+# routing: a quarter of each layer's tracks is held back from the global route, and a tenth of M6,
+# whose supply straps already block a third of its tracks
+set routing_adjustment {M2-M5 0.25 M6 0.10 M7 0.25}

@@ -1,0 +1,12 @@
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+load_stage 6_placed {SS FF}
+
+source flow/$level/clock.tcl
+
+estimate_parasitics -placement
+report_clock_latency -clock clk
+report_clock_skew -clock clk
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+save_stage 7_clock

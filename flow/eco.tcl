@@ -1,0 +1,35 @@
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+set ::clock_tree_built 1
+load_routed_stage 12_filled {SS FF}
+
+# sign-off's own extraction, in place of the flow's, where a run was made on this routed database
+foreach corner {SS FF} {
+  set spef build/signoff/$level/parasitics/$corner.spef
+  if {[file exists $spef] && [file mtime $spef] > [file mtime $build/12_filled.odb]} {
+    read_spef -corner $corner $spef
+    puts "eco: $corner parasitics from $spef"
+  }
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+remove_fillers
+global_route -start_incremental
+source flow/$level/eco.tcl
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/13_eco_drc.rpt -verbose 1
+check_antennas -report_file $build/13_eco_antenna.rpt
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+set_wire_values
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+save_stage 13_eco
