@@ -5,8 +5,8 @@ Kaleidoscope-EPT is placed 32 times on the chip, once for each pseudo-channel of
 Each tile is a hard block with a rectangular outline. The chip connects the tile's ports to the
 sequencer, the MLP engine, the HBM controller's port for its pseudo-channel and the register
 initiator, supplies it from micro-bumps, and routes its network over the tile on the M7 tracks that
-the tile leaves free. The first outline is given in *Kaleidoscope-EPT specification*, section
-Regions. The outline is fixed at RTL freeze and will then be given here.
+the tile leaves free. The outline is 488.376 by 413.640 um, as *Kaleidoscope-EPT
+specification*, section Regions, derives it.
 
 
 Ports by edge
@@ -20,14 +20,14 @@ Ports by edge
      - Ports
      - Neighbour
    * - west
-     - ``req_*``, ``bag_*``, ``clk``, ``clk_reg``, ``rst_n``, ``rst_reg_n``, within the
-       horizontal arm
+     - ``req_*``, ``bag_*``, ``clk_reg``, ``rst_n``, ``rst_reg_n`` on M4 within the horizontal
+       arm, ``clk`` at the arm's middle
      - sequencer and MLP engine, adjacent
    * - south
-     - ``mem_*``, within the vertical arm
+     - ``mem_*`` on M5 within the vertical arm
      - HBM controller's port for the pseudo-channel, across the die
    * - north
-     - ``reg_*``, ``scan_*``, within the vertical arm
+     - ``reg_*``, ``scan_*`` on M5 within the vertical arm
      - register initiator and scan access
    * - east
      - none
@@ -51,7 +51,8 @@ the shift mode both ports carry the shift clock and ``scan_en`` is high. The per
 its timing views, which are not yet produced.
 
 The scan chains are assigned to ``scan_in`` and ``scan_out`` as *Kaleidoscope-EPT interface*,
-table Scan chains, gives. No chain crosses between ``clk`` and ``clk_reg``.
+table Scan chains, gives. No chain crosses between ``clk`` and ``clk_reg``, and every flop of a
+chain inverts the bit that it shifts.
 
 
 Resets and start-up
@@ -73,6 +74,10 @@ The memory link starts without any ordering between the tile and the controller:
    credits on ``mem_req_credit``.
 4. The tile sends requests against its credits, and the controller returns one credit for each
    request that it accepts.
+
+At a main reset the controller must stop returning beats and credit pulses before the tile leaves
+reset, within the bound in *Kaleidoscope-EPT interface*, section Start-up. A pulse that arrives
+later is counted as a new credit.
 
 After a main reset the tier maps are cleared to not valid, so software must write them again
 before the tile produces useful bags. Hot rows and matrices are kept through a reset but are not
@@ -145,8 +150,8 @@ The project's Makefile builds these views from the last routed databases of both
 Not yet available
 -----------------
 
-Layout and sign-off results are not yet produced. None of the hand-off views above exists yet, and
-no figure for area, cell count, clock latency, slack, power or IR drop is available. The outline is
-the first outline, and the fit of the east arm is open (*Kaleidoscope-EPT specification*, section
-Floorplan sizes). This document will carry the final outline and point to the sign-off reports once
+Both levels have been synthesized and placed, but not yet routed or signed off. None of the
+hand-off views above exists yet, and no figure for area, clock latency, slack, power or IR drop is
+available. The first cell counts, which are not final, are given in *Kaleidoscope-EPT
+specification*, section Sizing parameter. This document will point to the sign-off reports once
 the runs have been made.

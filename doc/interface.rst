@@ -179,7 +179,9 @@ Tile ports
      - the top's ``clk_reg`` domain
 
 The chains are stitched after synthesis. In the RTL the scan inputs are unused and the scan
-outputs are tied low.
+outputs are tied low. The kit's scan flop has only an inverting output, so every flop of a chain
+inverts the bit that it shifts, and a chain with an odd number of flops delivers its input
+inverted.
 
 
 Request stream
@@ -212,7 +214,10 @@ bag may span beats and a beat may hold several bags. Bags are numbered in reques
 bag output keeps that order.
 
 The front end takes one slot per cycle, so a beat with four valid slots occupies it for four
-cycles. It accepts a beat only while at least eight reorder slots are free.
+cycles. It holds up to two beats. ``req_ready`` is high in a cycle only if, in the cycle before,
+at least eight reorder slots were free and the front end was left holding no beat, or at least
+nine were free and it was left holding one beat, counting a beat taken and not counting a beat
+finished in that cycle.
 
 Each lookup is decoded with the tier-map entry of its table and tier (see `Register map`_):
 
@@ -247,9 +252,12 @@ consumer may hold ``bag_ready`` low at any time, and may wait for ``bag_valid`` 
 ``bag_ready``. ``bag_ready`` is used unregistered inside the tile.
 
 A bag leaves as four beats. Beat ``b`` (0 to 3) carries elements ``16b`` to ``16b + 15``, element
-``16b + j`` as BF16 in bits ``[16j+15:16j]``. ``bag_last`` is high on beat 3. Bags leave in
-request order. The value of each element is defined in *Kaleidoscope-EPT specification*, section
-Arithmetic.
+``16b + j`` as BF16 in bits ``[16j+15:16j]``. ``bag_last`` is high on beat 3. Bags leave in request
+order. The four beats of a bag need not be offered in consecutive cycles. The tile reads each half
+of a bag as soon as its lane has delivered it, so ``bag_valid`` can fall between beat 1 and beat 2
+of one bag even while ``bag_ready`` stays high, and the consumer must not assume that a bag's beats
+follow each other. The value of each element is defined in *Kaleidoscope-EPT specification*,
+section Arithmetic.
 
 
 Memory link
@@ -277,7 +285,8 @@ request that it accepts, not for each beat.
      - the low 8 bits of the row's number within the load
 
 Loads run only while the tile is quiesced, so the two kinds of tag are never outstanding together.
-At most 63 requests are outstanding, so the tag of a load names its row without ambiguity.
+A load sends its rows in blocks of 256 and starts a block only when every row of the previous
+block has returned, so the tag of a load names its row without ambiguity.
 
 Start-up
 ~~~~~~~~
@@ -290,9 +299,16 @@ and seen ``mem_link_ready`` high, and then one credit for each request that it a
 saturates at 63, so the controller must not grant more than 63 credits in all. Either side may
 leave reset first.
 
+A main reset reaches the controller at its own time. After ``rst_n`` falls, the controller may go
+on returning beats and owed credit pulses only for less than the minimum length of the main reset
+in ``clk`` cycles (`Minimum lengths`_) less the latency of the wires between it and the tile, and
+must then be silent until it grants credits again. A pulse that arrives after the tile has left
+reset is counted as a new credit, and the tile would then send a request that the controller drops.
+
 The testbench's memory model grants 16 credits. Its latency from request to first beat is random
 between 8 and 64 cycles, it reorders requests, and it leaves reset either 0 to 40 cycles after the
-tile or before the tile, in which case it waits for ``mem_link_ready``.
+tile or before the tile, in which case it waits for ``mem_link_ready``. In both cases it goes on
+returning beats and owed credits for 40 cycles of a main reset, inside the bound above.
 
 
 Register port
@@ -469,6 +485,13 @@ acknowledge wait for the sequencer to send the rest of that bag.
 A bench that offers no beat from the moment it raises ``reg_req`` until 40 ``clk`` cycles later
 therefore knows the boundary exactly. Every bag with a lookup in an earlier beat is old, and every
 bag that starts after the last old bag's last lookup is new.
+
+Once the last old bag has been taken, ``req_ready`` stays low until the write has been applied and
+8 more ``clk`` cycles have passed (for ``LOAD_COUNT``, until every row of the load is written).
+The 8 cycles cover the lanes' read-modify-write of a matrix word and the reset of the staging free
+lists after a new split. ``req_ready`` is therefore low for at least 11 consecutive ``clk`` cycles
+during every write that quiesces, and for exactly 11 when the tile is idle and the write is not a
+load. The testbench checks the 11 cycles for every such write that no reset interrupts.
 
 Writes to ``STATUS``, ``LOAD_ADDR`` and ``LOAD_SLOT`` do not quiesce and take effect when they
 reach the main domain. A read returns the register's value when it reaches the main domain.
@@ -668,9 +691,11 @@ which serve the shift mode.
 Lane timing
 ~~~~~~~~~~~
 
-The top keeps a free-running count and drives lane ``l``'s ``st_phase`` in cycle ``n`` with
-``(n + l) mod 4``, so each lane owns a different group in each cycle. The lane registers
-``st_phase`` and predicts its next values.
+The top drives lane ``l``'s ``st_phase`` from a count that is held at ``l`` while the main reset
+is active and advances by one, modulo 4, in every cycle after it, so each lane owns a different
+group in each cycle. The lane registers ``st_phase`` and predicts its next values. Its check that
+``st_phase`` advances by one each cycle starts two cycles after the lane's own reset ends, because
+the lane's reset is registered and releases after the count has started.
 
 A request that the lane's request register drives on ``st_req_*`` in cycle ``n`` goes to group
 ``st_phase`` as seen on the lane's pins in cycle ``n``. Its answer is on ``st_rsp_*`` in cycle
@@ -678,19 +703,32 @@ A request that the lane's request register drives on ``st_req_*`` in cycle ``n``
 
 An answer with ``st_rsp_retry`` high (and ``st_rsp_valid`` high) means that the read did not
 happen because its bank was taken by a staging write. The word is unchanged and, if the request
-had release set, it is not freed. The lane sends the read again at a later turn on the same group,
-at the earliest in cycle ``n + 8``.
+had release set, it is not freed. The read may be sent again at any later turn on the same group,
+at the earliest in cycle ``n + 8``. The lane always sends it in cycle ``n + 8``, with the same
+release bit.
 
 A notice on ``stg_*`` in cycle ``n`` means that the word is in the SRAM, and a read of it may be
 sent from cycle ``n + 1``. The lane reads each staged word exactly once, with release set. Hot
-rows are read with release clear.
+rows are read with release clear. The lane keeps only ``stg_addr[5:0]`` and reads the word at
+address ``{2'b11, stg_addr[5:0]}``, which holds because the staging pool starts at address H/4 and
+H is at least 768. An RTL assertion checks that ``stg_addr[7:6]`` is 3 on every notice. The lane
+may read a narrow row's staged words before the hot rows of earlier lookups.
 
 The top keeps a count of each lane's free queue entries, which starts at 64, and a write pointer.
 Each lookup that it sends goes into the entry at the write pointer, and the lane frees entries in
-order, returning one ``lkp_credit`` pulse for each. The lane sends at most one result word per
-cycle, each against a credit. It starts with 16 credits and gets one back on ``res_credit`` for
-each word that the top frees. Matrix words arrive on ``wgt_*`` only while the lane is idle, at
-least 8 cycles apart.
+order, returning one ``lkp_credit`` pulse for each. It frees a hot lookup's entry in the cycle
+after the row's fourth read, a lookup of kind none at once, and a narrow lookup's entry when its
+projection has been handed to its bag's accumulator bank, so a bag's queue credits come back
+before its result words.
+
+The lane sends its bags in dispatch order, and the eight words of a bag in order (``res_word`` 0 to
+7) on eight consecutive cycles, each against a credit. It starts with 16 credits, gets one back on
+``res_credit`` for each word that the top frees, and starts a bag only while it holds at least
+eight. The top's result buffer holds a lane's 16 words as four aligned quads in arrival order, and
+returns the four credits of a quad one a cycle once the quad has been written to the reorder
+buffer's SRAMs. A lane that sent words of a bag out of order or interleaved two bags would break
+the quads, and an RTL assertion in the result buffer fires on it. Matrix words arrive on ``wgt_*``
+only while the lane is idle, at least 8 cycles apart.
 
 The lane's port budgets are derived in *Kaleidoscope-EPT specification*, section Lane port
 budgets.
@@ -706,12 +744,14 @@ Where requests meet
    * - Requests
      - Outcome
    * - a staging write and a lane read on one bank in one cycle
-     - Happens only when no bank that is free of reads holds a free staging word. The write takes
-       the bank, the read is answered with a retry and the lane sends it again.
+     - Happens only when every bank that holds a free staging word, counted by the rules in
+       *Kaleidoscope-EPT specification*, section Staging and retry, is read in that cycle. The
+       write takes the bank, the read is answered with a retry and the lane sends it again.
    * - two lanes on one group
      - Cannot happen, because each group serves one lane per cycle.
    * - a staging write and a read of the same staging word
-     - Cannot happen, because a word returns to the free list only after its read.
+     - Cannot happen, because a word returns to the free list only after its read, and is chosen
+       again only from the third cycle after that read's request station cycle.
    * - two lookups of the same HBM row
      - Each is requested and staged separately.
    * - a write that quiesces, against bags in progress
@@ -774,12 +814,20 @@ and matrices survive, although they are not defined after power-up. Bags in flig
 no beat of them leaves after the reset. Until the tier maps are written again, every lookup is
 malformed.
 
-The register port goes on answering. ``ID`` reads normally. An access whose ``reg_req`` rises
-within 4 ``clk_reg`` cycles after ``rst_n`` rises may be answered either as during the reset or
-normally.
+The register port goes on answering. ``ID`` reads normally. When an access starts while the
+register port sees the main domain in reset, the port waits up to 8 ``clk_reg`` cycles for the
+main domain to leave reset before it answers as during the reset. An access whose ``reg_req``
+rises within the last 8 ``clk_reg`` cycles of a main reset, or within 4 ``clk_reg`` cycles after
+``rst_n`` rises, may therefore be answered either as during the reset or normally after the
+release.
 
 After the release, ``mem_link_ready`` rises and the memory link starts as described in
-`Start-up`_. ``req_ready`` rises when the front end is ready, and a beat offered earlier waits.
+`Start-up`_, and ``req_ready`` rises. A beat offered earlier waits. ``rst_n`` passes through a
+synchronizer of three ``clk`` flops, and both outputs rise at exactly the fourth rising edge of
+``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples ``rst_n``
+high as the first. Because ``rst_n`` is asynchronous, a release close to an edge may be sampled one
+edge later. The testbench releases ``rst_n`` between rising edges and checks both counts after
+every main reset.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~

@@ -19,8 +19,9 @@ register port on its own clock.
 
 The ports, the register map and the outcome of each case in which requests meet are specified in
 *Kaleidoscope-EPT interface*. This document describes the design and derives its sizes and
-margins. No result of synthesis, layout or sign-off appears here. Those figures are kept in the
-run records, each with the run that made it.
+margins. Apart from the first synthesis cell counts in `Sizing parameter`_, no result of
+synthesis, layout or sign-off appears here. Those figures are kept in the run records, each with
+the run that made it.
 
 
 Place in the chip
@@ -139,11 +140,13 @@ Lane
    * - Unit
      - Function
    * - lookup queue
-     - Holds up to 64 dispatched lookups in order and returns a credit for each entry it frees.
+     - Holds up to 64 dispatched lookups in order and returns a credit for each entry it frees,
+       in entry order.
    * - row reader
      - Sends at most one store read per cycle, to the group that the lane owns in that cycle. It
        reads a hot row in four consecutive cycles, reads a narrow row's staged words once each,
-       and sends a read that was answered with a retry again.
+       possibly ahead of queue order, and sends a read that was answered with a retry again
+       eight cycles later.
    * - pooling accumulator
      - Adds one 128-bit beat (16 elements) per cycle into one of two banks of 64 accumulators, so
        that a finished bag drains from one bank while the next bag accumulates in the other.
@@ -153,8 +156,9 @@ Lane
        64·d/C cycles, while the reader goes on feeding hot rows to pooling. The 64 results are
        pooled as four beats of 16.
    * - result formatter
-     - Rounds the 64 sums to BF16 and sends eight 128-bit words per bag to the top, one per cycle
-       at most, against credits for the top's result buffer.
+     - Rounds the 64 sums to BF16 and sends the eight 128-bit words of a bag to the top in order,
+       on eight consecutive cycles, against credits for the top's result buffer. Bags leave in
+       dispatch order.
 
 The weight row read fans out to all MAC columns in each cycle, which makes the weight SRAM
 outputs the lane's main internal timing risk.
@@ -177,16 +181,21 @@ when it holds a credit and enough unreserved staging words for all the row's bea
 reserves those words as it sends. Each returned beat is written into a reserved word and the
 owning lane is told where it lies on ``stg_*``.
 
-The lane's row reader works through its queue in order. A hot row is read in four consecutive
-cycles. A narrow row is read once its beats are staged, each word in a cycle in which the lane
-owns the word's group, and each read releases its word. A narrow lookup whose beats have not yet
-arrived stalls the reader. Read data returns seven cycles after the request. Hot beats go to the
-pooling accumulator, and narrow rows go to the projection engine and from there, as four beats,
-into the accumulator bank of their bag.
+The lane retires its lookups in queue order. Its row reader reads hot rows from a window of the
+two oldest lookups, each in four consecutive cycles. A separate scanner reads a narrow row as soon
+as the notices of its beats have been registered and the projection engine's single row buffer is
+free, each word in a cycle in which the lane owns the word's group, and each read releases its
+word. Narrow reads of later lookups can therefore come before hot reads of earlier ones. A narrow
+lookup retires when its projection is handed to its bag's accumulator bank, so one whose beats
+have not yet arrived holds back every hot row after the next lookup. Read data returns seven cycles
+after the request. Hot beats go to the pooling accumulator, and narrow rows go to the projection
+engine and from there, as four beats, into the accumulator bank of their bag.
 
 When a bag's last lookup has been pooled, the result formatter converts its 64 sums to BF16 and
-sends eight words to the top. The reorder buffer writes them into the bag's slot and reads
-complete bags in request order to the bag output, four 256-bit beats per bag.
+sends eight words to the top. A lane starts a bag's words only while it holds at least eight of
+its result credits, so the words of a bag follow each other in consecutive cycles and the top's
+result buffer needs no back-pressure. The reorder buffer writes them into the bag's slot and reads
+each quad of the head bag to the bag output once it is written, four 256-bit beats per bag.
 
 
 Row store and crossbar
@@ -225,7 +234,7 @@ A read takes exactly seven cycles from the lane's request register to its data r
      - request station
      - top, at the lane's corner of the centre
    * - 2
-     - bank port register (address, write enable, write data)
+     - bank port register (address, read enable), beside the write port register
      - top, in the bank pair's channel
    * - 3
      - SRAM clock edge (read)
@@ -246,33 +255,55 @@ A read takes exactly seven cycles from the lane's request register to its data r
 The latency leaves room for one station on each bus, and both stations sit at the lane's corner so
 that the paths across the lane boundary are short. Each pair's channel selects between its two
 banks before the group's inner end, so 256 rather than 512 return wires leave a group, and the
-group return register completes the 4:1 bank select. RTL assertions check the seven-cycle latency
-of each read that is not retried, for all lane and bank pairs. Flat timing reports each stage of
-each pair in the per-bank latency and slack table.
+group return register completes the 4:1 bank select. Between edges 2 and 3 a 2:1 select in front
+of each SRAM's pins takes the address, enable and data from the read port register or from the
+write port register of a staging write, as `Staging and retry`_ describes. RTL assertions check
+the seven-cycle latency of each read that is not retried, for all lane and bank pairs. Flat timing
+reports each stage of each pair in the per-bank latency and slack table.
 
 
 Staging and retry
 -----------------
 
-A returned memory beat is written into the row store in the cycle in which it reaches edge 2, so
-the return channel needs neither back-pressure nor a buffer. The stager chooses, from the
-registered station outputs, a bank that no lane reads in that cycle and that holds a free staging
-word. Only when every free word lies in a bank being read does the write take a read bank. That
-read does not happen and is answered in its data slot with a retry, and the lane sends it again at a
-later turn on the same group. A heavy hot row that is read in each bag keeps one bank of each
-group busy, which is the case that needs the retry.
+A returned memory beat is registered at the memory port and again at the centre. In the next
+cycle the stager chooses its bank from the registered request stations, a bank that no lane reads
+in that cycle and that holds a free staging word. At the following edge, which is edge 2 of the
+reads that the bank serves in that cycle, the pair's write port register takes the address and
+data, and the choice goes into one register at the centre. In the next cycle that register steers
+the 2:1 select in front of the chosen SRAM's pins across the tile, and the SRAM writes at the
+following edge. Every beat is written within a fixed number of cycles, so the return channel needs
+neither back-pressure nor a buffer. Registering the choice at the centre keeps the sixteen-way
+choice off the long hop from the request stations to the bank port registers, and the select hop
+has a whole cycle.
 
-After the beat is written, the stager sends a notice on the owning lane's ``stg_*`` ports with the
-lookup's queue entry, the beat number, the bank and the address. A lane reads each staged word
-once, with release set, and the word returns to the free list after that read. A retried read
-frees nothing.
+The stager counts a staging word as free by these rules:
 
-Staging cannot deadlock. Requests leave in dispatch order and each lane works through its queue
-in dispatch order. A lane that holds staged or reserved words has therefore already had the
-request of its oldest narrow lookup sent, and that row will arrive because its words are reserved.
-A lane whose oldest narrow request has not been sent holds no staging word at all. The smallest
-staging pool (128 words at H = 992) is larger than a request's two beats, so the head of the FIFO
-is always sent once the lanes ahead of it have read their words.
+* A word that a read releases can be chosen from the third cycle after the read's request
+  station cycle.
+* A bank that is written in one cycle can be written in the next cycle only from a second free
+  word.
+* Free words are taken from banks 1, 2 and 3 of groups 0 to 3 before bank 0 of groups 0 to 3, so
+  the bank 0s fill last.
+
+Only when every bank that holds a free word under these rules is read in that cycle does the write
+take a read bank. That read does not happen and is answered in its data slot with a retry, and
+the lane sends it again eight cycles after the original request, its first turn on the same group
+after the answer. A heavy hot row that is read in each bag keeps one bank of each group busy, which is
+the case that needs the retry. Hot rows at slots that are multiples of four lie in the bank 0s,
+which fill last, so such rows meet retries once the staging pool is nearly full.
+
+In the cycle after the SRAM write, the stager sends a notice on the owning lane's ``stg_*`` ports
+with the lookup's queue entry, the beat number, the bank and the address. A lane reads each staged
+word once, with release set, and the word returns to the free list after that read. A retried read
+frees nothing, and the free lists learn of a release only from a read that happened.
+
+Staging cannot deadlock. Requests leave strictly in dispatch order, each reserves words for all its
+beats when it is sent, and each lane retires its lookups in dispatch order, a narrow one only after
+both of its beats have been read. A lane that holds staged or reserved words has therefore already
+had the request of its oldest narrow lookup sent, and that row will arrive because its words are
+reserved. A lane whose oldest narrow request has not been sent holds no staging word at all. The
+smallest staging pool (128 words at H = 992) is larger than a request's two beats, so the head of
+the FIFO is always sent once the lanes ahead of it have read their words.
 
 
 Configuration changes
@@ -286,9 +317,18 @@ and resumes. Bags waiting in the reorder buffer do not count, so a consumer that
 ``bag_ready`` low cannot stop a quiesce. The exact boundary is defined in
 *Kaleidoscope-EPT interface*, section Register writes that quiesce.
 
+The write is applied once the front end's parse stage holds at the bag boundary, no lookup is in
+its decode pipeline or dispatch queue, every lane has all 64 queue credits back and has returned
+the result words of every bag dispatched to it, and the store reports itself idle. Dispatch
+resumes, and the access is acknowledged, 8 cycles after the write is applied, or when the last row
+of a hot-row load has been written.
+
 A hot-row load reads four beats for each row from HBM and writes them straight into the words of
-the row's slot. Matrix words reach the lanes on ``wgt_*`` and are read, merged and written back in
-the weight SRAMs, because the SRAMs have no write mask.
+the row's slot. It sends its rows in blocks of 256 and starts a block only when every row of the
+previous one has returned, so the 8-bit tag of a request names its row. Rows whose slot is staging
+at the current split are skipped, and no narrow request is sent while a load runs. Matrix words
+reach the lanes on ``wgt_*`` and are read, merged and written back in the weight SRAMs, because the
+SRAMs have no write mask.
 
 
 Reorder buffer
@@ -297,7 +337,10 @@ Reorder buffer
 The reorder buffer has 128 bag slots of eight words in four SRAMs. Slots are allocated in request
 order at the start of each bag, so a lane's result always has a place to go and the buffer cannot
 deadlock. Each lane sends its result words into a result buffer of 16 words at the top, which
-returns a credit for each word that it frees.
+returns a credit for each word that it frees. The result buffer keeps a lane's words as four
+aligned quads in arrival order, so a lane must send the eight words of a bag in order and finish
+one bag before it starts the next, and an RTL assertion checks this. A quad's four credits return
+one a cycle once the quad has been written to the SRAMs.
 
 At one bag every four cycles the four single-port SRAMs are exactly saturated, so access follows a
 fixed two-cycle frame. In a read cycle all four SRAMs read one aligned quad (words 0 to 3 or 4 to
@@ -305,17 +348,23 @@ fixed two-cycle frame. In a read cycle all four SRAMs read one aligned quad (wor
 write one aligned quad from one lane's result buffer. A read is started whenever the queue will
 have room for the quad when it lands, counting reads in flight, whatever ``bag_ready`` is, so a
 consumer that waits for ``bag_valid`` is served and a one-cycle stall loses nothing. A read cycle
-becomes a write cycle when the queue cannot take a quad or the head bag is incomplete. RTL
-assertions check that the queue never overflows and that no live slot is reallocated.
+becomes a write cycle when the queue cannot take a quad or the head bag's next quad has not been
+written. Quads are read as soon as they are written, not when the whole bag is, so a bag's second
+quad can follow its first after a gap and ``bag_valid`` can fall between its beats 1 and 2. A slot
+is released to the front end when the read of its second quad is started, and the free count
+sees the release one cycle later. RTL assertions check that the queue never overflows and that no
+live slot is reallocated.
 
-The output queue feeds a two-entry output buffer, which drives ``bag_valid``, ``bag_data`` and
-``bag_last`` from flops. The buffer takes ``bag_ready`` unregistered from the port and passes a
-registered ready back to the queue. The extra entry covers the beat that the queue sends in the
-cycle in which the registered ready is still high. A registered ``bag_ready`` in front of the
-handshake would take beats that the consumer never accepted.
+The output queue feeds a two-entry output buffer at the port through two stations on the way west.
+The stations and the queue move together on the buffer's registered ready. The buffer drives
+``bag_valid``, ``bag_data`` and ``bag_last`` from flops. The buffer takes ``bag_ready``
+unregistered from the port and passes a registered ready back to the queue. The extra entry covers
+the beat that the queue sends in the cycle in which the registered ready is still high. A
+registered ``bag_ready`` in front of the handshake would take beats that the consumer never
+accepted.
 
-The front end accepts a request beat only while at least eight slots are free, as derived in
-`Reorder buffer and admission`_.
+The front end accepts a request beat only while enough slots are free for every bag that the
+beats it may still take can start, as derived in `Reorder buffer and admission`_.
 
 
 Memories
@@ -416,8 +465,32 @@ parameter override, so C is the parameter's default.
 C is set at the first synthesis to the accepted value whose lane cell count comes nearest the
 lane's estimate of 72,000 cells. The workload needs C of at least 32, as derived in
 `Throughput`_. A count that points below 32 goes back to a design review before C is changed,
-since the lanes rather than the bag output would then bind throughput. The cell counts against C
-come from the first synthesis and are recorded in its run record.
+since the lanes rather than the bag output would then bind throughput.
+
+The first synthesis runs, recorded in the run records, give the counts below at the slow corner.
+They come before placement, scan insertion and hold repair and are not final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Synthesized
+     - Estimate
+     - Ratio
+   * - lane at C = 64
+     - about 70,500 cells
+     - 72,000 cells
+     - 0.98
+   * - the top's own logic
+     - about 69,900 cells
+     - 28,000 cells
+     - 2.5
+
+C = 64 gives the count nearest the lane's estimate, so C is 64. The top's own logic is two and a
+half times its estimate. Most of the excess lies in the reorder buffer's result buffers, whose
+16 words a lane are held in flops, and in the store's sixteen staging free lists, each a 64-bit
+map with its own lowest-word encoder.
 
 
 Clocks, resets and modes
@@ -440,13 +513,23 @@ Each reset is active low, asserted asynchronously at its port, released through 
 synchronizer (``ept_reset_sync``) in its own domain and then applied synchronously. The reset
 synchronizers are the only flops with an asynchronous clear. Every other flop is a plain D flop
 with a synchronous reset or none, so that it can be replaced by a mux-D scan flop. The lanes take
-``rst_n`` as a synchronous input from the top's synchronized reset. What each reset alone does,
-and its minimum length, are specified in *Kaleidoscope-EPT interface*, section Resets.
+``rst_n`` as a synchronous input from the top's synchronized reset. The register block sees the
+main reset through a third reset synchronizer in the ``clk_reg`` domain, whose clear is the main
+domain's synchronized reset. What each reset alone does, and its minimum length, are specified in
+*Kaleidoscope-EPT interface*, section Resets.
+
+The store's phase counters, which drive ``st_phase`` and the rotation registers, are held at each
+lane's number while the main reset is active and advance from the first edge after it. They have a
+reset because a free-running counter without one stays unknown in a four-state simulation. The
+lane's own check that ``st_phase`` advances by one group a cycle starts two cycles after the
+lane's reset ends, since the lane's reset is registered and releases after the counters start.
 
 In the shift mode ``scan_en`` is high and both clock ports carry the 10 ns shift clock. The tile
 has 37 scan chains. Each lane has eight, the top's ``clk`` domain four and its ``clk_reg`` domain
 one, so that each level is shifted through its own pins and no chain crosses a clock domain. The
-reset synchronizers are not on a chain. In the functional mode ``scan_en`` is held low.
+reset synchronizers are not on a chain, and no chain starts or ends on the first stage of a
+synchronizer. The kit's scan flop has only an inverting output, so every flop of a chain inverts
+the bit that it shifts. In the functional mode ``scan_en`` is held low.
 
 
 Floorplan
@@ -479,31 +562,63 @@ crossbar's stations and the stager, free of macros.
 Regions
 ~~~~~~~
 
-The first outline is 430 by 410 um (aspect ratio 1.05). The lanes are 160 by 150 um, and both arms
-are 110 um wide. Lane 0 (north-west) is placed R0, lane 1 (north-east) MY, lane 2 (south-west) MX
-and lane 3 (south-east) R180. The lane outline is fixed at RTL freeze from the lane's placed area at
-64% utilization, counting standard cells and macros over the core, and the tile outline follows
-from it. The lane's height is an even number of 0.27 um rows and its width a whole number of
-0.054 um sites, so that mirrored copies keep their supply rails and tracks.
+The tile is 488.376 by 413.640 um (aspect ratio 1.18). The lanes are 189.000 by 152.280 um, the
+vertical arm is 110.376 um wide and the horizontal arm 109.080 um high. Lane 0 (north-west) is
+placed R0, lane 1 (north-east) MY, lane 2 (south-west) MX and lane 3 (south-east) R180.
+
+The lane's width is set by the east arm, which must hold bank group 1 and the reorder buffer as
+four standing pairs back to back. Its height then follows from 64% utilization of the lane's
+cells and macros over the core, with each flop counted at the size of its scan flop and 5% added
+for taps and placement repair. The lane is 564 rows of 0.27 um and 3,500 sites of 0.054 um, so
+that mirrored copies keep their supply rails and tracks. The row and site counts are chosen so
+that the mirrored lanes' M4 and M5 pins land on the top's tracks while every lane stays on the row
+and site grid. The lane and the horizontal arm (404 rows) are each 4 rows over a multiple of 8,
+and the vertical arm (2,044 sites) makes twice the lane's sites plus its own 4 over a multiple
+of 8.
 
 Each bank group is two mirrored pairs of standing macros. The two macros of a pair face their pin
 edges across a 12 um channel that holds the bank port registers, the bank output registers and the
 pair's 2:1 return select. A group measures about 91 by 84 um and is placed at the inner end of its
-arm. The reorder buffer's four SRAMs, also two mirrored pairs, fill the outer part of the east arm
-with the lanes' result buffers and the write scheduler. Their fit at the first outline is open, as
-`Floorplan sizes`_ shows. The bag output runs west through the centre to its port in two stations.
-The front end fills the outer part of the west arm, the memory interface that of the south arm and
-the register block that of the north arm. None of the arms is a plain channel, and the floorplan
-check fails on any gap between lanes wider than 12 um that holds no top cells.
+arm. The reorder buffer's four SRAMs, also two mirrored pairs of standing macros, fill the outer
+end of the east arm with the lanes' result buffers and the write scheduler. The bag output runs
+west through the centre to its port in two stations. The front end fills the outer part of the west
+arm, the memory interface that of the south arm and the register block that of the north arm. The
+top's units are placed without regions, because fencing them made setup slack worse at the first
+placement. None of the arms is a plain channel, and the floorplan check fails on any gap between
+lanes wider than 12 um that holds no top cells.
 
 Pins
 ~~~~
 
-The lanes' signal pins lie on their two inner edges, within 60 um of the inner corner, with the
-store ports (``st_*``) nearest the corner. Mirroring puts the pins of each lane at the same place
-relative to the centre. The top's ports lie on the edge named for each interface, within that
-edge's arm: ``req_*``, ``bag_*``, the clocks and the resets on the west edge of the horizontal arm,
-``mem_*`` on the south edge of the vertical arm, and ``reg_*`` and ``scan_*`` on its north edge.
+The lanes' signal pins lie on their two inner edges, within 60 um of the inner corner, on M4 on
+the vertical edge and on M5 on the horizontal edge. Mirroring puts the pins of each lane at the
+same place relative to the centre. In the frame of lane 0, whose inner corner is its south-east
+corner, they lie as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Edge
+     - Distance from the inner corner
+     - Ports
+   * - east
+     - 0 to 24 um
+     - ``st_*``
+   * - east
+     - 24 to 60 um
+     - ``res_*``
+   * - south
+     - 0 to 24 um
+     - ``stg_*``
+   * - south
+     - 24 to 60 um
+     - ``lkp_*``, ``wgt_*``, ``clk``, ``rst_n``, ``scan_*``
+
+The top's ports lie on the edge named for each interface, within that edge's arm, on M4 on the
+west edge and on M5 on the north and south edges. ``req_*``, ``bag_*``, ``clk_reg`` and the resets
+lie on the west edge of the horizontal arm, with ``clk`` at the arm's middle. ``mem_*`` lie on the
+south edge of the vertical arm, and ``reg_*`` and ``scan_*`` on its north edge.
 
 Layers
 ~~~~~~
@@ -514,8 +629,8 @@ the tile in the horizontal arm, on M6 over the macros and on M2 to M6 in the str
 
 The chip's network takes one third of the M7 tracks across the whole tile. The floorplan script
 reserves them as M7 routing blockages 4.096 um wide (64 tracks) on a 12.288 um pitch (192 tracks),
-the first starting at the tile's west edge. A project check, the M7 check, counts the reserved
-tracks and holds all top wires, vias and straps clear of the bands.
+the first starting at the tile's west edge. The floorplan check counts the reserved tracks and
+holds all top wires, vias and straps clear of the bands.
 
 Clock entry
 ~~~~~~~~~~~
@@ -588,11 +703,11 @@ Store path
      - about 60 um
      - about 25 ps
    * - 1 to 2
-     - lane select at the group, staging write select, bank port register
+     - lane select at the group, bank port register
      - about 280 um
      - 85 to 115 ps
    * - 2 to 3
-     - hold buffers, SRAM setup (50 ps typical)
+     - read or write select, hold buffers, SRAM setup (50 ps typical)
      - a few um
      - small
    * - 3 to 4
@@ -614,8 +729,9 @@ Store path
 
 Wire delay is taken at 30 to 40 ps per 100 um, buffered on M4 to M6. The longest hop, from a
 lane's request station to the farthest bank port register in a group across the centre, is about
-280 um at the first outline. It takes at most about 115 ps of the 530 ps, which leaves the rest
-for the group's lane and write selects.
+280 um. It takes at most about 115 ps of the 530 ps, which leaves the rest for the group's lane
+select. The staging write's bank choice ends at a register in the centre and steers the select
+in front of the SRAM pins a cycle later, so it adds nothing to this hop.
 
 The SRAM stage has the largest fixed delay. The macro's clock-to-output is 218 ps in its typical
 view and 240 ps after the 10% derate, and its setup is 50 ps (55 ps derated). Both figures rest on
@@ -700,33 +816,32 @@ Floorplan sizes
      - two pairs of 16.72 + 12 + 16.72 um, macros 84 um long
      - about 91 by 84 um
    * - arm width
-     - a group's 84 or 91 um plus routing strips beside the macros
-     - 110 um
+     - a group's 84 or 91 um plus routing strips beside the macros, rounded to the row and site
+       counts in `Regions`_
+     - 110.376 um vertical, 109.080 um horizontal
    * - lane
-     - first estimate at 64% utilization, then snapped to even rows and whole sites
-     - about 160 by 150 um
+     - width from the east arm, height from 64% utilization
+     - 189.000 by 152.280 um
    * - outline
-     - 2 · 160 + 110 by 2 · 150 + 110
-     - 430 by 410 um, aspect 1.05
+     - 2 · 189.000 + 110.376 by 2 · 152.280 + 109.080
+     - 488.376 by 413.640 um, aspect 1.18
    * - lane pins
      - about 400 signal pins on two edges of 60 um
      - one pin per 0.3 um
    * - top pins on the west edge
-     - 393 pins in the 110 um of the horizontal arm
+     - 393 pins in the 109 um of the horizontal arm
      - one pin per 0.28 um
    * - reserved M7 tracks
      - bands of 64 tracks on a pitch of 192 tracks from the west edge
-     - 35 bands, 2,240 of 6,718 tracks at 430 um (33.3%)
+     - 40 bands, 2,560 of 7,631 tracks at 488.376 um (33.5%)
 
 A pin every 0.3 um uses about one track in six of M4 or M5, so the inner edges of a lane have room
 for its ports. The reserved share is at least one third for any width, because a width of
 ``192k + r`` tracks holds ``64k + min(64, r)`` reserved tracks, which is never less than a third.
 
-The east arm is open. Group 1 takes about 91 um of the arm's length and the reorder buffer's two
-pairs need at least 84 um more when they lie along it, about 175 um in all, while the first
-outline's lanes leave 160 um. The outline fixed at RTL freeze must settle this before the floorplan
-check can pass. A lane 175 um wide with the first outline's lane area gives an outline of aspect
-ratio about 1.2, which is at the limit.
+The east arm is as long as a lane is wide. Group 1 and the reorder buffer's two pairs, all
+standing, take 185.8 um of it with the 1 um halos around their pairs, and the lane's 189.000 um
+leave 3.2 um. The lane's aspect ratio is then 1.24, and the tile's stays within the limit of 1.2.
 
 IR drop
 ~~~~~~~
@@ -810,17 +925,123 @@ Bandwidth sets the number of SRAMs, and their capacity sets the slot count. The 
 traffic that 128 slots hold are far more than the memory latency range of the link, so the slot
 count does not limit the workload.
 
-``req_ready`` comes from a flop, so one more beat can be taken after the free count that allowed
-it was sampled, and each beat can start four bags. The front end therefore accepts a beat only
-while at least eight slots are free, which covers both beats.
+``req_ready`` comes from a flop, so it is decided one cycle before the beat that it admits is
+taken. A beat carries K = 4 lookup slots and each can start a bag. The front end holds beats in a
+two-beat parse queue and raises ``req_ready`` only while the free slots cover every bag that the
+beats it holds and the beat it admits can still start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Beats held after the deciding cycle, counting one taken in it
+     - Slots needed
+     - Free slots required
+   * - none
+     - K + 1 = 5
+     - 8
+   * - one
+     - 2K + 1 = 9
+     - 9
+   * - two
+     -
+     - ``req_ready`` low
+
+The extra slot in each case belongs to the lookup parsed in the deciding cycle. Its bag is
+allocated at the next edge, so the free count that decides ``req_ready`` does not yet include it,
+although the beat that holds it may already have left the queue. With a beat held, eight free
+slots, which the design review's fix for row R3 gave for every case, are one too few, and the
+protocol model check (`Protocol model check`_) shows a live slot reallocated by a run of
+single-lookup bags at full rate. With no beat held the front end keeps the threshold of eight,
+three slots more than it needs, so the rule differs between the two cases by one slot only. Both
+thresholds must stay below the slot count, because otherwise a bag that spans two beats and holds
+the only live slot would block the beat that carries its own last lookup.
+
+
+Protocol model check
+--------------------
+
+The memory link with its staging, and the reorder buffer with the front end's admission, carry
+most of the tile's ordering and replay rules. They are checked as two Murphi models at the
+smallest size at which requests collide. ``make model`` runs both with Rumur, about a minute each
+on four threads, and fails on a failed property, a deadlock, an unreached cover or a run of more
+than five minutes. It is not part of CI. The models, their properties, their run times and the
+faults seeded to see them caught are described in *Protocol models*, which is kept with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 24 28
+
+   * - Model
+     - Covers
+     - Size
+     - Leaves out
+   * - memory link, message by message
+     - start-up in both reset orders and after a main reset with the controller still running,
+       credits, narrow requests in dispatch order with their staging reservation, a controller
+       that answers in any order, staging writes that retry a staged read, the lane's read order,
+       release, retirement of queue entries and reuse of their tags, in-order retirement of bags,
+       and the quiesce for a ``HOT_SLOTS`` change and for a hot-row load
+     - 2 lanes of 2 queue entries, rows of one and two beats, 2 credits, a request queue of 2,
+       3 reorder slots, one bank of 2 or 3 staging words, about 2.5 million states
+     - hot lookups (any staged read in flight may be retried instead), the bank choice,
+       malformed lookups, matrix and tier-map writes, the register port, the projection and all
+       latencies, and a liveness property
+   * - reorder buffer, cycle by cycle
+     - the parse queue and registered ``req_ready``, the free count, the frame with its written
+       table, the write pick, the SRAM registers, the output queue, the two stations, the port
+       buffer and the lanes' result buffers with their credits, register by register as built
+     - 4 slots, 1 lookup a beat, 2 lanes, quads of 2 words, 4 credits a lane, about 1.8 million
+       states
+     - beats of several lookups (admission is checked in its scaled form), the data, the
+       quiesce, the lanes' inner timing and throughput
+
+Together the models check one owner for every staging word and every reorder slot, that a lane
+reads the word staged for its own beat, that bags and their beats leave in request order, that
+memory and result credits are conserved, and progress. The link model relies on Rumur's deadlock
+detection, because a lane that cannot finish holds back the oldest bag and with it all further
+work. The reorder buffer's frame changes in every cycle, so a stuck pipeline is not a deadlock
+there, and that model checks that a bag beat is always offered again unless the tile is empty.
+
+Both models pass at their sizes. They rely on the following rules of the design, and a fault
+seeded against each of the first four is caught:
+
+* Credits are counted only in cycles in which ``mem_link_ready`` is high, and the count leaves
+  reset at zero.
+* A read answered with a retry frees nothing.
+* Narrow requests are sent strictly in dispatch order, and each reserves staging words for all its
+  beats when it is sent. A younger request sent first can leave an older lookup without words and
+  deadlocks its lane.
+* The front end admits a beat at nine free slots while it holds another, as derived in
+  `Reorder buffer and admission`_.
+* A lane retires a narrow lookup, and frees its queue entry and tag, only after both of its beats
+  have been read.
+* A lookup reaches its lane's queue before any notice for its entry, because writing the entry
+  clears its staged state. The RTL gets this from path length, since the queue write comes 3 edges
+  after dispatch and the earliest notice about 10 edges after it, even from a controller with no
+  latency. A bypass on the request path must keep this order.
+* A quad is read as soon as it is written, so the beats of a bag need not leave in consecutive
+  cycles.
+
+One counterexample concerns the environment. A controller that goes on returning owed credit
+pulses after the tile has left reset gets a request that it then drops as it enters its own reset.
+The bound that avoids it is stated in *Kaleidoscope-EPT interface*, section Start-up, and the
+testbench's memory runs make a main reset in mid-traffic while the controller runs on within it.
+The admission counterexample runs at full size as the fill run of the testbench, with
+single-lookup bags at full rate until the buffer fills.
+
+The link model does not catch a quiesce that ignores the store, because in a message model every
+request belongs to a lane's queue entry and lanes with all their credits back already imply an
+idle link. The store's idle signal covers the registers between the memory port and the lanes'
+notices, which only the testbench exercises.
 
 
 Status
 ------
 
-This document states targets and derivations. Synthesis, layout and sign-off have not yet run on
-the design, so no cell count, area, slack or drop figure is given. The run records and the
-per-bank latency and slack table will carry them.
-
-The open items are the fit of the east arm (see `Floorplan sizes`_) and the value of C, which
-waits for the first synthesis.
+Both levels have been synthesized and placed, and the top's first floorplan has been globally
+routed. The first cell counts are given in `Sizing parameter`_, C is 64 and the outline is the
+one in `Regions`_. Routing, flat timing and sign-off have not yet run, so no area, slack or drop
+figure is given. The run records and the per-bank latency and slack table will carry them. Until
+the routed lane's timing views exist, top figures that cross a lane pin rest on the placed lane's
+slow-corner view and are estimates.
