@@ -68,15 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +ready=random +req=random",
-      "+test=retry +mem=reorder",
+      "+test=retry +mem=reorder +latency=10",
       "+test=fill +ready=late",
       "+test=config +ready=hold",
       "+test=memory +mem=late",
       "+test=memory +mem=early",
       "+test=malformed",
-      "+test=reset_main",
+      "+test=reset_main +mem=late",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=crossing +clk_ns=2.5"
     ],
     "timescale": "1ns/1ps"
   },

@@ -33,15 +33,19 @@ protocol models. A cover that does not exist yet is marked not yet run.
        waits forever.
      - serious
      - The write takes a read bank, and that read is answered with a retry that the lane sends again.
-     - ``test=retry`` with ``+mem=reorder``, with the coverage of the retry branch, the store's
-       unit bench, and the memory link model of ``make model``
+     - ``test=retry`` with ``+mem=reorder +latency=10``, in which two lanes keep the staging pool
+       full while the others read hot rows in the bank 0s, with the coverage of the lane's retry
+       branch (103 retried reads in that run, 11 of them of staged words), the store's unit bench,
+       and the memory link model of ``make model``
    * - R3
      - With 127 bags in flight the tile still accepts beats, and two beats of single-lookup bags
        start eight bags against one free reorder slot, overwriting live slots.
      - serious
      - A beat is accepted only while at least eight slots are free, or nine while a beat waits in
        the parse queue, since eight are one too few then.
-     - ``test=fill`` with ``+ready=late``, an RTL assertion that no live slot is reallocated, and
+     - ``test=fill`` with ``+ready=late``, which fills the buffer four times, each time meeting the
+       limit with a different count of free slots, an RTL assertion that no live slot is
+       reallocated, and
        the reorder buffer model of ``make model``
    * - R4
      - A matrix word arriving during projection has no write slot in a single-port SRAM without a
@@ -100,9 +104,9 @@ protocol models. A cover that does not exist yet is marked not yet run.
      - The beats of one memory request could not be told apart.
      - minor
      - A request's beats return contiguously and in order, and requests may return in any order.
-     - ``test=memory`` with ``+mem=late`` and ``test=retry`` with ``+mem=reorder``, whose memory
-       model reorders requests, an RTL assertion in the memory interface, and the memory link
-       model of ``make model``
+     - ``test=memory`` with ``+mem=late`` and ``test=retry`` with ``+mem=reorder +latency=10``,
+       whose memory model reorders requests, an RTL assertion in the memory interface, and the
+       memory link model of ``make model``
    * - R12
      - The bag output had no frame marker.
      - minor
@@ -113,7 +117,9 @@ protocol models. A cover that does not exist yet is marked not yet run.
      - minor
      - Every access completes its handshake once and its effect is all or nothing, and ``clk``
        registers read zero while ``clk`` is in reset.
-     - ``test=reset_main``, ``test=reset_reg`` and ``test=reset_both``
+     - ``test=reset_main`` with ``+mem=late``, ``test=reset_reg``, ``test=reset_both``, and
+       ``test=crossing`` with ``+clk_ns=2.5``, in which the main side takes a request after a
+       register reset has cut it and the initiator has moved its address
    * - R14
      - Malformed lookups and overlong bags had no defined outcome.
      - minor
@@ -159,7 +165,9 @@ protocol models. A cover that does not exist yet is marked not yet run.
      - serious
      - The tile drives ``mem_link_ready``. The controller grants its initial credits only after it
        sees ``mem_link_ready`` high, and the tile ignores credits while it is low.
-     - ``test=memory`` with ``+mem=early``, and the memory link model of ``make model``
+     - ``test=memory`` with ``+mem=early``, whose controller also pulses ``mem_req_credit`` while
+       ``mem_link_ready`` is still low after the release, and the memory link model of
+       ``make model``
    * - S2
      - A configuration write that stops dispatch in the middle of a bag waits for the lanes to
        drain, but the lane holding that bag cannot finish it without its last lookup, so the tile
@@ -185,5 +193,7 @@ protocol models. A cover that does not exist yet is marked not yet run.
      - serious
      - A rule for the environment: the controller falls silent within the tile's minimum main
        reset less the wire latency (*Kaleidoscope-EPT interface*, section Start-up).
-     - ``test=memory`` with ``+mem=late`` and with ``+mem=early``, whose controller runs on for
-       40 cycles of a mid-traffic main reset, and the memory link model of ``make model``
+     - ``test=memory`` with ``+mem=late`` and with ``+mem=early`` and ``test=reset_main`` with
+       ``+mem=late``, whose controller runs on for 40 cycles of each mid-traffic main reset with
+       credits owed, the memory model's check that it falls silent within 96 cycles, and the
+       memory link model of ``make model``

@@ -321,11 +321,13 @@ The register port uses a four-phase handshake on ``clk_reg``:
 3. The initiator drops ``reg_req``.
 4. The tile drops ``reg_ack``.
 
-The inputs hold while ``reg_req`` is high, and one access runs at a time. Every access is
-acknowledged exactly once unless a register reset ends it, and its effect is all or nothing, as
-`Register access against a reset`_ states for each register. A write that quiesces is acknowledged
-after it has been applied, and a write to ``LOAD_COUNT`` after every row of the load has been
-written.
+The inputs hold while ``reg_req`` is high and may change at any time while it is low, also at once
+when a register reset drops it in the middle of an access. The handshake crosses between the two
+clocks with no limit on the ratio of their frequencies, so the port also works with ``clk`` slower
+than ``clk_reg``. One access runs at a time. Every access is acknowledged exactly once unless a
+register reset ends it, and its effect is all or nothing, as `Register access against a reset`_
+states for each register. A write that quiesces is acknowledged after it has been applied, and a
+write to ``LOAD_COUNT`` after every row of the load has been written.
 
 Register map
 ~~~~~~~~~~~~

@@ -13,7 +13,7 @@ from ept_model import Operation
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 RUN_NAMES = ("workload", "stalls", "retry", "fill", "config", "memory", "malformed",
-             "reset_main", "reset_reg", "reset_both")
+             "reset_main", "reset_reg", "reset_both", "crossing")
 
 # accumulator value in units of 2^-15 and its BF16 code, worked out by hand
 BF16_CASES = (

@@ -3,6 +3,7 @@ module ept_hbm_model (
   input  logic         rst_n,
   input  logic         tile_rst_n,
   input  logic         reorder,
+  input  logic         stray_credits,
   input  logic         mem_link_ready,
   output logic         mem_req_credit,
   input  logic         mem_req_valid,
@@ -24,6 +25,7 @@ module ept_hbm_model (
   localparam int QUEUE_DEPTH = 32;
   localparam int LATENCY_MIN = 8;
   localparam int LATENCY_MAX = 64;
+  localparam int RUN_ON_LIMIT = 96;
 
   logic [127:0] image [WORDS];
 
@@ -43,6 +45,8 @@ module ept_hbm_model (
   bit           link_seen = 1'b0;
   int           current = -1;
   int           beat = 0;
+  int           latency_max = LATENCY_MAX;
+  int           tile_low = 0;
 
   initial begin
     failures = 0;
@@ -53,6 +57,11 @@ module ept_hbm_model (
     mem_rsp_tag = '0;
     foreach (live[i]) begin
       live[i] = 1'b0;
+    end
+    void'($value$plusargs("latency=%d", latency_max));
+    if (latency_max < LATENCY_MIN || latency_max > LATENCY_MAX) begin
+      fail($sformatf("+latency=%0d is outside %0d to %0d", latency_max, LATENCY_MIN, LATENCY_MAX));
+      latency_max = LATENCY_MAX;
     end
     load_image();
   end
@@ -120,7 +129,7 @@ module ept_hbm_model (
     tag[slot] = mem_req_tag;
     arrival[slot] = arrivals;
     arrivals++;
-    due[slot] = cycle + longint'($urandom_range(LATENCY_MAX, LATENCY_MIN)) - 1;
+    due[slot] = cycle + longint'($urandom_range(latency_max, LATENCY_MIN)) - 1;
     if (!reorder && due[slot] < last_due) begin
       due[slot] = last_due;
     end
@@ -163,6 +172,17 @@ module ept_hbm_model (
 
   always @(posedge clk) begin
     cycle++;
+
+    // after the tile's reset falls the controller must fall silent within the shortest main reset,
+    // or an owed credit could reach the tile after it has left reset
+    if (tile_rst_n) begin
+      tile_low = 0;
+    end else begin
+      tile_low++;
+      if (tile_low > RUN_ON_LIMIT && (mem_req_credit || mem_rsp_valid)) begin
+        fail($sformatf("credit or beat %0d cycles into a main reset", tile_low - 1));
+      end
+    end
     mem_req_credit <= 1'b0;
     mem_rsp_valid <= 1'b0;
     mem_rsp_data <= {$urandom, $urandom, $urandom, $urandom};
@@ -191,7 +211,7 @@ module ept_hbm_model (
       end else if (mem_req_valid === 1'b1) begin
         accept();
       end
-      if (mem_req_credit && tile_rst_n) begin
+      if (mem_req_credit && tile_rst_n && mem_link_ready === 1'b1) begin
         held++;
       end
 
@@ -209,6 +229,9 @@ module ept_hbm_model (
       end else if (owed > 0) begin
         mem_req_credit <= 1'b1;
         owed--;
+      end else if (stray_credits && !link_seen && tile_rst_n && mem_link_ready === 1'b0) begin
+        // pulses before the link is up count for nothing
+        mem_req_credit <= 1'b1;
       end
 
       // returns, one beat a cycle

@@ -9,6 +9,9 @@ module ept_tile_tb;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int CYCLE_LIMIT = 4000000;
   localparam int MAIN_GRACE = 8;
+  localparam int READY_EDGES = 4;
+  localparam int LINK_EDGES = 4;
+  localparam int PAUSE_CYCLES = 11;
   localparam int REG_GRACE = 3;
   localparam int REG_WAIT = 40;
   localparam int TAIL_CYCLES = 64;
@@ -120,6 +123,14 @@ module ept_tile_tb;
   int           model_requests;
   longint       cycle = 0;
   int           main_low = 0;
+  int           release_edges = 0;
+  bit           starting = 1'b0;
+  bit           ready_risen = 1'b0;
+  bit           link_risen = 1'b0;
+  bit           pause_open = 1'b0;
+  int           pause_access = 0;
+  int           low_run = 0;
+  int           longest_low = 0;
   int           reg_low = 0;
   bit           main_started = 1'b0;
   bit           reg_started = 1'b0;
@@ -187,12 +198,14 @@ module ept_tile_tb;
   bit           command_check = 1'b0;
   logic [31:0]  command_expect = '0;
   logic [31:0]  command_other = '0;
+  logic [15:0]  reset_address = '0;
 
   ept_hbm_model u_hbm (
     .clk            (clk),
     .rst_n          (hbm_rst_n),
     .tile_rst_n     (rst_n),
     .reorder        (mem_mode != MEM_INORDER),
+    .stray_credits  (mem_mode == MEM_EARLY),
     .mem_link_ready (mem_link_ready),
     .mem_req_credit (mem_req_credit),
     .mem_req_valid  (mem_req_valid),
@@ -227,6 +240,8 @@ module ept_tile_tb;
     real high;
     real low;
     void'($value$plusargs("period_ns=%f", period_ns));
+    // a run may slow the main clock against clk_reg to move the crossings' timing
+    void'($value$plusargs("clk_ns=%f", period_ns));
     high = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     low = period_ns - high;
     forever begin
@@ -515,9 +530,11 @@ module ept_tile_tb;
           apply_reset(data[0], data[1], int'(arg));
         end
         OP_REGW_RESET: begin
+          reset_address = arg[31:16];
           start_register(1'b1, arg[15:0], data[31:0], 1'b0, '0);
           wait_cycles(int'(arg2));
           apply_reset(data[32], data[33], int'(data[63:48]));
+          reset_address = '0;
         end
         default: begin
           fail($sformatf("operation %0d has the unknown code %h", pc, opcode));
@@ -718,6 +735,7 @@ module ept_tile_tb;
       main_low = 0;
     end
     if (main_started) begin
+      check_start();
       if ($isunknown({req_ready, bag_valid, mem_link_ready, mem_req_valid})) begin
         fail($sformatf("unknown control output: req_ready %b bag_valid %b mem_link_ready %b mem_req_valid %b",
                        req_ready, bag_valid, mem_link_ready, mem_req_valid));
@@ -727,6 +745,96 @@ module ept_tile_tb;
       end
       if (mem_req_valid === 1'b1 && $isunknown({mem_req_addr, mem_req_beats, mem_req_tag})) begin
         fail("mem_req_addr, mem_req_beats or mem_req_tag unknown while mem_req_valid");
+      end
+    end
+  endtask
+
+  // req_ready and mem_link_ready rise a fixed number of clk edges after rst_n rises; the driver
+  // releases rst_n on a falling edge, so the synchronizer sees it at the next rising edge
+  task automatic check_start();
+    if (!rst_n) begin
+      starting = 1'b1;
+      release_edges = 0;
+      ready_risen = 1'b0;
+      link_risen = 1'b0;
+      return;
+    end
+    if (!starting) begin
+      return;
+    end
+    release_edges++;
+
+    // a value sampled at this edge was set at the one before
+    if (!ready_risen && req_ready === 1'b1) begin
+      ready_risen = 1'b1;
+      if (release_edges - 1 != READY_EDGES) begin
+        fail($sformatf("req_ready rose at clk edge %0d after rst_n rose, not at edge %0d",
+                       release_edges - 1, READY_EDGES));
+      end
+    end
+    if (!link_risen && mem_link_ready === 1'b1) begin
+      link_risen = 1'b1;
+      if (release_edges - 1 != LINK_EDGES) begin
+        fail($sformatf("mem_link_ready rose at clk edge %0d after rst_n rose, not at edge %0d",
+                       release_edges - 1, LINK_EDGES));
+      end
+    end
+    if (ready_risen && link_risen) begin
+      starting = 1'b0;
+    end else if (release_edges > 64) begin
+      fail($sformatf("req_ready %b or mem_link_ready %b still low 64 clk edges after rst_n rose",
+                     req_ready, mem_link_ready));
+      starting = 1'b0;
+    end
+  endtask
+
+  // a write that quiesces, decoded from the register map
+  function automatic bit quiescing(input logic write, input logic [15:0] address, input logic [31:0] data);
+    if (!write) begin
+      return 1'b0;
+    end
+    if (address == 16'h0002) begin
+      return 1'b1;
+    end
+    if (address == 16'h0005) begin
+      return data[10:0] != 11'd0;
+    end
+    if (address >= 16'h0100 && address < 16'h0180) begin
+      return address[2:1] != 2'd3;
+    end
+    return address >= 16'h1000 && address < 16'h1F00;
+  endfunction
+
+  // the front end pauses the request stream for a write that quiesces; accesses cut by a reset
+  // are not judged, since a write may then be dropped
+  task automatic check_pause();
+    if (rst_n && req_ready === 1'b0) begin
+      low_run++;
+    end else begin
+      if (low_run > longest_low) begin
+        longest_low = low_run;
+      end
+      low_run = 0;
+    end
+    if (!pause_open && reg_req === 1'b1 && pause_access != reg_raised
+        && quiescing(command_write, command_addr, command_data)) begin
+      pause_open = 1'b1;
+      pause_access = reg_raised;
+      longest_low = 0;
+    end
+    if (!pause_open) begin
+      return;
+    end
+    if (!rst_n || !rst_reg_n || reg_req !== 1'b1) begin
+      pause_open = 1'b0;
+    end else if (reg_ack === 1'b1) begin
+      pause_open = 1'b0;
+      if (low_run > longest_low) begin
+        longest_low = low_run;
+      end
+      if (longest_low < PAUSE_CYCLES) begin
+        fail($sformatf("req_ready was low for at most %0d cycles in a row during the write of %h to %h",
+                       longest_low, command_data, command_addr));
       end
     end
   endtask
@@ -783,6 +891,7 @@ module ept_tile_tb;
         take_bag_beat();
       end
     end
+    check_pause();
     update_late();
     next_pattern();
     consumer_ready <= next_ready();
@@ -798,7 +907,12 @@ module ept_tile_tb;
   // register initiator, four-phase on clk_reg
   always @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
+      // the inputs are free once reg_req falls; a run may name the address they then carry
       reg_req <= 1'b0;
+      scramble_register_inputs();
+      if (reset_address != 16'h0000) begin
+        reg_addr <= reset_address;
+      end
       reg_state = REG_IDLE;
       reg_taken = reg_posted;
     end else begin

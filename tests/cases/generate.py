@@ -77,10 +77,11 @@ class Run:
             self.forget()
             self.window = True
 
-    def write_with_reset(self, address, value, main, register, delay, length=16):
+    # after a register reset the initiator's address input carries the other address, if one is given
+    def write_with_reset(self, address, value, main, register, delay, length=16, other=0):
         data = length << 48 | int(register) << 33 | int(main) << 32 | (value & ept.MASK32)
         self.settle()
-        self.add(ept.REGW_RESET, address, delay, data)
+        self.add(ept.REGW_RESET, other << 16 | address, delay, data)
         if main:
             self.forget()
             self.window = True
@@ -278,24 +279,41 @@ def stalls(output):
 
 def retry(output):
     run = Run("retry", 103, output)
-    scales = run.scales(4)
+    scales = run.scales(3)
     run.set_hot_slots(992)
     run.hot_table(0, 0, scales[0])
     run.hot_table(1, 896, scales[1])
-    run.narrow_table(6, NARROW_32, 4, scales[2], 0x4000, range(48))
-    run.narrow_table(7, NARROW_16, 4, scales[3], 0x6000, range(64))
+    run.narrow_table(6, NARROW_32, 4, scales[2], 0x4000, range(64))
     run.hot_load(0x0000, 0, 64)
     run.hot_load(0x0100, 960, 32)
 
-    # the hot rows all lie in bank 0 of their groups, so that bank stays busy
-    bags = []
-    for _ in range(160):
-        bag = [run.hot(run.random.choice([0, 1]), multiple=4)]
-        for _ in range(run.random.randint(1, 3)):
-            bag.append(run.narrow_lookup(*run.random.choice([(6, NARROW_32), (7, NARROW_16)])))
-        run.random.shuffle(bag)
-        bags.append(bag)
-    run.send(bags)
+    def hot_bag():
+        return [[run.hot(run.random.choice([0, 1]), multiple=4) for _ in range(32)]]
+
+    def narrow_bag():
+        return [[run.narrow_lookup(6, NARROW_32) for _ in range(32)]]
+
+    # a bag goes to the lane with the fewest lookups outstanding, so bags of narrow rows stay on two
+    # lanes and keep the staging pool full, while bags of hot rows go to the other two. Hot rows at
+    # slots 4m lie in bank 0 of every group, which the stager fills last
+    for _ in range(2):
+        run.send(narrow_bag())
+    for _ in range(24):
+        for _ in range(4):
+            run.send(hot_bag())
+        run.send(narrow_bag())
+
+    # a write while the front end holds beats behind the full staging pool
+    run.write(ept.tier_attr_address(0, HOT), ept.tier_attr(True, 0, scales[1]))
+    run.send(hot_bag())
+    run.drain()
+
+    # three narrow lanes and one hot lane, so that reads of staged words are retried as well
+    for _ in range(3):
+        run.send(narrow_bag())
+    for _ in range(24):
+        run.send(hot_bag())
+        run.send(narrow_bag())
     run.finish()
 
 
@@ -306,8 +324,15 @@ def fill(output):
         run.hot_table(table, 4 * table, scales[table])
     run.narrow_table(9, NARROW_16, 2, scales[4], 0x4000, range(32))
     run.hot_load(0x0000, 0, 32)
-    bags = [[run.any_narrow() if run.random.random() < 0.1 else run.any_hot()] for _ in range(320)]
-    run.send(bags)
+
+    # the reorder buffer fills once in each part. Two-lookup bags at the start of a part move the
+    # number of free slots that the admission limit meets while one beat waits and one is parsed
+    for shift in range(4):
+        bags = [[run.any_narrow() if run.random.random() < 0.1 else run.any_hot()] for _ in range(140)]
+        for bag in bags[:shift]:
+            bag.append(run.any_hot())
+        run.send(bags)
+        run.drain()
     run.finish()
 
 
@@ -546,6 +571,10 @@ def reset_main(output):
         run.restore(5, NARROW_16)
         run.hot_load(0x0400, 100, 32, rows=rows)
         run.send(run.mixed_bags(30, narrow=0.4))
+
+    # a write that starts while the main side is still in reset is answered as in reset
+    run.write_with_reset(ept.REG_LOAD_ADDR, 0x00054321, main=True, register=False, delay=1)
+    run.read_either(ept.REG_LOAD_ADDR)
     run.finish()
 
 
@@ -602,7 +631,30 @@ def reset_both(output):
     run.finish()
 
 
-RUNS = (workload, stalls, retry, fill, config, memory, malformed, reset_main, reset_reg, reset_both)
+# the bench runs this with the main clock slowed below clk_reg, so that the main side takes a request
+# after the register side has been reset under it and the initiator has moved its address
+def crossing(output):
+    run = Run("crossing", 111, output)
+    scales = run.scales(3)
+    run.hot_table(0, 0, scales[0])
+    run.hot_table(1, 20, scales[1])
+    run.narrow_table(6, NARROW_16, 1, scales[2], 0x4000, range(32))
+    run.hot_load(0x0000, 0, 48)
+    others = (ept.REG_LOAD_SLOT, ept.REG_HOT_SLOTS, ept.tier_attr_address(9, HOT))
+    for delay in range(8):
+        for other in others:
+            old = run.random.getrandbits(32)
+            run.write(ept.REG_LOAD_ADDR, old)
+            run.send(run.mixed_bags(3, narrow=0.3))
+            run.write_with_reset(ept.REG_LOAD_ADDR, ~old, main=False, register=True, delay=delay, other=other)
+            run.read_either(ept.REG_LOAD_ADDR)
+            run.read(other)
+    run.send(run.mixed_bags(10, narrow=0.3))
+    run.read_status(clear=False)
+    run.finish()
+
+
+RUNS = (workload, stalls, retry, fill, config, memory, malformed, reset_main, reset_reg, reset_both, crossing)
 
 
 def main():
