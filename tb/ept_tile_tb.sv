@@ -40,8 +40,8 @@ module ept_tile_tb;
   // ports
   logic         clk = 1'b0;
   logic         clk_reg = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         rst_reg_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         rst_reg_n = 1'b1;
 
   logic         req_valid;
   logic         req_ready;
@@ -248,6 +248,22 @@ module ept_tile_tb;
       #(low) clk = 1'b1;
       #(high) clk = 1'b0;
     end
+  end
+
+  // power-up: both resets fall just after time 0, ahead of the first clock edge, so that the
+  // asynchronous clears act on the random start state as a low level does in silicon
+  initial begin : power_up
+    #(0.001);
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+  end
+
+  // The design's assertions start once the power-up reset has reached every register: before
+  // that, the lanes' registered resets and every other register hold their random start state.
+  initial begin : assertions_after_reset
+    $assertoff(0, dut);
+    repeat (4) @(posedge clk);
+    $asserton(0, dut);
   end
 
   // a 4.0 ns period against 0.667 ns walks through every phase of clk
@@ -974,6 +990,11 @@ module ept_tile_tb;
     if (reg_started && $isunknown(reg_ack)) begin
       fail("reg_ack unknown");
     end
+  end
+
+  // scan inputs toggle in the functional mode, where they must change nothing
+  always @(negedge clk) begin
+    scan_in[31:0] = $urandom();
   end
 
 endmodule
