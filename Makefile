@@ -189,7 +189,7 @@ check-scan: check-netlists $(CHECKS)/cells/asap7_cells.v
 	python3 scripts/gate_bench.py scan --top ept_lane --netlist $(CHECKS)/views/ept_lane.v \
 	  --chains build/ept_lane/scan_chains.txt --out $(CHECKS)/scan/ept_lane.sv
 	python3 scripts/gate_bench.py scan --top ept_tile --netlist $(CHECKS)/views/ept_tile.v \
-	  --chains build/ept_tile/scan_chains.txt --lane-chains build/ept_lane/scan_chains.txt --out $(CHECKS)/scan/ept_tile.sv
+	  --chains build/ept_tile/scan_chains.txt --lane-chains build/ept_lane/scan_chains.txt --lane-stations 1 --out $(CHECKS)/scan/ept_tile.sv
 	$(call simulate_gates,gate_bench,$(GATE_MODELS) $(CHECKS)/views/ept_lane.v $(CHECKS)/scan/ept_lane.sv) > $(CHECKS)/scan/ept_lane.log 2>&1
 	$(call simulate_gates,gate_bench,$(GATE_MODELS) $(CHECKS)/views/ept_lane.v $(CHECKS)/views/ept_tile.v $(CHECKS)/scan/ept_tile.sv) > $(CHECKS)/scan/ept_tile.log 2>&1
 	for level in $(LEVELS); do \

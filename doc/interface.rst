@@ -178,10 +178,13 @@ Tile ports
    * - 36
      - the top's ``clk_reg`` domain
 
-The chains are stitched after synthesis. In the RTL the scan inputs are unused and the scan
-outputs are tied low. The kit's scan flop has only an inverting output, so every flop of a chain
-inverts the bit that it shifts, and a chain with an odd number of flops delivers its input
-inverted.
+The chains are stitched after synthesis. In the RTL the lanes' scan inputs are unused and their
+scan outputs are tied low, and so are the top's five scan outputs. Each lane chain passes a plain
+register on ``clk`` at either end, in the top, so a lane's chain of ``n`` scan flops takes
+``n + 2`` shift cycles from ``scan_in`` to ``scan_out``, and the tile's ``scan_out[31:0]`` are the
+lanes' scan outputs one cycle late in every mode. The kit's scan flop has only an inverting
+output, so every scan flop of a chain inverts the bit that it shifts, and a chain with an odd
+number of scan flops delivers its input inverted. The two plain registers do not invert.
 
 
 Request stream

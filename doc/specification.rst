@@ -528,7 +528,9 @@ In the shift mode ``scan_en`` is high and both clock ports carry the 10 ns shift
 has 37 scan chains. Each lane has eight, the top's ``clk`` domain four and its ``clk_reg`` domain
 one, so that each level is shifted through its own pins and no chain crosses a clock domain. The
 reset synchronizers are not on a chain, and no chain starts or ends on the first stage of a
-synchronizer. The kit's scan flop has only an inverting output, so every flop of a chain inverts
+synchronizer. A lane's chains cross the tile between the lane's inner corner and the north edge,
+up to 300 um, which the functional mode's port budget of 41% leaves no room for, so each passes a
+plain register on ``clk`` in the top at either end. The kit's scan flop has only an inverting output, so every flop of a chain inverts
 the bit that it shifts. In the functional mode ``scan_en`` is held low.
 
 

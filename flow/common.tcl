@@ -34,6 +34,9 @@ set block_liberty {}
 # cells that repair may not add: DFFHQx4 has no scan twin, the rest are the platform's bars
 set barred_cells {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DHL* DLL*}
 
+# flops that keep their plain cell: test logic that shifts in every mode
+set unscanned_flops {}
+
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
@@ -155,4 +158,13 @@ proc hang_on_register_tree {macros clock_pin} {
 set filler_cells {}
 foreach vt {L R SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[regexp $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
 }

@@ -8,6 +8,9 @@ proc swap_scan_flops {} {
       continue
     }
     set name [$inst getName]
+    if {[matches_any [plain_name $inst] $::unscanned_flops]} {
+      continue
+    }
     set location [$inst getLocation]
     set orientation [$inst getOrient]
     set region [$inst getRegion]
@@ -106,15 +109,6 @@ proc nearest {members pin excluded} {
     }
   }
   return $best
-}
-
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[regexp $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc output_net {inst} {

@@ -54,11 +54,15 @@ def scan_bench(args, ports):
     lane = read_chains(args.lane_chains) if args.lane_chains else {}
     width = ports["scan_in"][1]
     lengths = []
+    inversions = []
     for chain in range(width):
         if chain in chains:
             lengths.append(chains[chain])
+            inversions.append(chains[chain] % 2)
         elif chain % LANE_CHAINS in lane:
-            lengths.append(lane[chain % LANE_CHAINS])
+            # a lane's chain passes a plain register at the top on either side
+            lengths.append(lane[chain % LANE_CHAINS] + 2 * args.lane_stations)
+            inversions.append(lane[chain % LANE_CHAINS] % 2)
         else:
             raise SystemExit(f"FAIL  no order for chain {chain}")
     generator = random.Random(args.seed)
@@ -84,6 +88,7 @@ def scan_bench(args, ports):
     lines.append(f"  localparam int CHAINS = {width};")
     lines.append(f"  localparam int BITS = {PATTERN_BITS};")
     lines.append(f"  int length [CHAINS] = '{{{', '.join(map(str, lengths))}}};")
+    lines.append(f"  logic invert [CHAINS] = '{{{', '.join(map(str, inversions))}}};")
     lines.append(f"  logic [BITS-1:0] pattern [CHAINS] = '{{{', '.join(pattern_literal(p) for p in patterns)}}};")
     lines.append(f"  {args.top} dut ({', '.join(connections)});")
     lines.append(f"  always #{SHIFT_PERIOD_NS / 2} shift_clock = ~shift_clock;")
@@ -94,7 +99,7 @@ def scan_bench(args, ports):
   logic expected;
 
   // scan_in changes on falling edges; chain c of n flops shows bit t at scan_out n cycles later,
-  // inverted once a flop since the scan flops have only QN
+  // inverted once a scan flop since those have only QN
   initial begin
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
@@ -105,7 +110,7 @@ def scan_bench(args, ports):
     for (int cycle = 0; cycle < longest + BITS; cycle++) begin
       for (int c = 0; c < CHAINS; c++) begin
         if (cycle >= length[c] && cycle < length[c] + BITS) begin
-          expected = pattern[c][cycle - length[c]] ^ length[c][0];
+          expected = pattern[c][cycle - length[c]] ^ invert[c];
           if (scan_out[c] !== expected) begin
             if (errors[c] == 0) $display("chain %0d: bit %0d came out as %b, %b expected", c, cycle - length[c], scan_out[c], expected);
             errors[c]++;
@@ -201,6 +206,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--lane-chains")
+    parser.add_argument("--lane-stations", type=int, default=0, help="plain registers at each end of a lane's chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -59,4 +59,4 @@ reason = "loaded in clk before the acknowledge rises and held until the request 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's five scan chains are stitched after global placement; the RTL ties their scan_out bits low"
+reason = "the top's five scan chains are stitched after global placement; the RTL ties their scan_out bits low and passes the lanes' 32 chains through a register at either end"

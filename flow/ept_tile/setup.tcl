@@ -24,6 +24,8 @@ set network_pitch 12.288
 # scan: four chains on clk, one on clk_reg, after the lanes' 32
 set scan_domains {clk 32 4 clk_reg 36 1}
 set scan_band 5.4
+# the registers at either end of the lanes' chains stay plain flops
+set unscanned_flops {{^lane_scan_}}
 # the first stage of every ept_sync, as the names of the flat netlist give it
 set synchronizer_first_stages {{(^|\.)stage\[0\]}}
 

@@ -93,6 +93,9 @@ module ept_tile (
   logic [7:0]        wgt_row;
   logic [3:0]        wgt_word;
   logic [31:0]       wgt_data;
+  logic [31:0]       lane_scan_in;
+  logic [31:0]       lane_scan_out;
+  logic [31:0]       lane_scan_out_q;
 
   // reset synchronizers; the register side also learns when the main side is out of reset
   ept_reset_sync u_reset_main (
@@ -265,8 +268,8 @@ module ept_tile (
     .wgt_word       (wgt_word),
     .wgt_data       (wgt_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:0]),
-    .scan_out       (scan_out[7:0])
+    .scan_in        (lane_scan_in[7:0]),
+    .scan_out       (lane_scan_out[7:0])
   );
 
   ept_lane u_lane1 (
@@ -303,8 +306,8 @@ module ept_tile (
     .wgt_word       (wgt_word),
     .wgt_data       (wgt_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:8]),
-    .scan_out       (scan_out[15:8])
+    .scan_in        (lane_scan_in[15:8]),
+    .scan_out       (lane_scan_out[15:8])
   );
 
   ept_lane u_lane2 (
@@ -341,8 +344,8 @@ module ept_tile (
     .wgt_word       (wgt_word),
     .wgt_data       (wgt_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:16]),
-    .scan_out       (scan_out[23:16])
+    .scan_in        (lane_scan_in[23:16]),
+    .scan_out       (lane_scan_out[23:16])
   );
 
   ept_lane u_lane3 (
@@ -379,11 +382,18 @@ module ept_tile (
     .wgt_word       (wgt_word),
     .wgt_data       (wgt_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[31:24]),
-    .scan_out       (scan_out[31:24])
+    .scan_in        (lane_scan_in[31:24]),
+    .scan_out       (lane_scan_out[31:24])
   );
 
+  // The lanes' chains cross the tile to the north edge, so each passes a register at either end.
+  // They shift every cycle and take no part in the top's own chains.
+  always_ff @(posedge clk) begin
+    lane_scan_in <= scan_in[31:0];
+    lane_scan_out_q <= lane_scan_out;
+  end
+
   // the top's own chains are stitched into the netlist after synthesis
-  assign scan_out[36:32] = 5'd0;
+  assign scan_out = {5'd0, lane_scan_out_q};
 
 endmodule
