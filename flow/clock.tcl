@@ -2,6 +2,9 @@ source flow/$::env(FLOW_LEVEL)/setup.tcl
 load_stage 6_placed {SS FF}
 
 source flow/$level/clock.tcl
+detailed_placement
+centre_clock_buffers $strap_pitch 0.3
+detailed_placement
 
 estimate_parasitics -placement
 report_clock_latency -clock clk

@@ -168,3 +168,47 @@ proc matches_any {name patterns} {
   }
   return 0
 }
+
+# Clock buffers draw the largest currents of a level. Each is centred on the nearest pair of M5
+# supply straps that its row reaches, so that its current leaves the thin rails at once. Beside
+# the weight SRAMs, where the rows stop at the keep-out, leaf buffers drew 5.5 mV over 1.5 um of rail.
+proc centre_clock_buffers {pitch offset} {
+  set block [ord::get_db_block]
+  set site [ord::microns_to_dbu $::site_width]
+  set pair_centre [ord::microns_to_dbu [expr {$offset + 0.156}]]
+  set pitch [ord::microns_to_dbu $pitch]
+  set spans [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|macro_clock)} [$inst getName]] || [$inst isFixed]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    if {![dict exists $spans $y]} {
+      continue
+    }
+    set centre [expr {$x + $width / 2}]
+    set nearest [expr {round(double($centre - $pair_centre) / $pitch)}]
+    set best ""
+    foreach strap [list $nearest [expr {$nearest - 1}] [expr {$nearest + 1}]] {
+      set left [expr {($pair_centre + $strap * $pitch - $width / 2) / $site * $site}]
+      foreach span [dict get $spans $y] {
+        lassign $span low high
+        if {$left >= $low && $left + $width <= $high
+            && ($best eq "" || abs($left - $x) < abs($best - $x))} {
+          set best $left
+        }
+      }
+    }
+    if {$best ne "" && $best != $x} {
+      $inst setLocation $best $y
+      incr moved
+    }
+  }
+  puts "clock: $moved buffers centred on their supply straps"
+}

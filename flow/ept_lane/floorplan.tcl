@@ -64,7 +64,7 @@ set_io_pin_constraint -pin_names $staging_pins -region bottom:[expr {$width - $s
 set_io_pin_constraint -pin_names $dispatch_pins -region bottom:[expr {$width - $pin_reach}]-[expr {$width - $store_reach}]
 # the M5 supply straps reach the south edge, so the M5 pins keep clear of each pair of them
 set strap_exclusions {}
-for {set x 0.3} {$x < $width} {set x [expr {$x + 5.4}]} {
+for {set x 0.3} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
   lappend strap_exclusions -exclude bottom:[format %.3f [expr {$x - 0.2}]]-[format %.3f [expr {$x + 0.512}]]
 }
 # three tracks between pins, so that the top's router can lead every wire away from the edge
@@ -85,7 +85,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}

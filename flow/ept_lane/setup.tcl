@@ -17,6 +17,10 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set supply_pin_layer M6
 
+# supply: M5 straps at half the M6 pitch, since the rails carry the current of a clock buffer at most
+# half a pitch, and the buffers in the weight channels drew 9.5 mV over 2.7 um of rail at 5.4 um
+set strap_pitch 2.7
+
 # macros
 set macro_halo 1.0
 set macro_channel 12.0

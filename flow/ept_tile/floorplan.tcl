@@ -102,7 +102,7 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:$west_end-$east_star
 set_io_pin_constraint -pin_names $north_pins -region top:$west_end-$east_start
 # the M5 supply straps reach the north and south edges, so the M5 pins keep clear of each pair of them
 set strap_exclusions {}
-for {set x 0.3} {$x < $width} {set x [expr {$x + 5.4}]} {
+for {set x 0.3} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
   foreach edge {bottom top} {
     lappend strap_exclusions -exclude $edge:[format %.3f [expr {$x - 0.2}]]-[format %.3f [expr {$x + 0.512}]]
   }
@@ -126,7 +126,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M9
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 2.0 -pitch $network_pitch -offset [expr {$network_band + 2.0}]
 add_pdn_stripe -grid tile -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0

@@ -13,6 +13,9 @@ set clock_layers M4-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# supply: M5 straps on the M6 pitch
+set strap_pitch 5.4
+
 # macros
 set macro_halo 1.0
 set macro_channel 12.0
