@@ -13,5 +13,8 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  # The used layers are closed, except within 3 um of the edge, where the real shapes stay so
+  # that the top's router can reach the pins. Grown shapes merged with the pins and left ten
+  # shorts at the top's pins, so the shapes keep their drawn size.
+  write_abstract_lef -bloat_factor 0 -edge_detail 3 $build/$level.lef
 }

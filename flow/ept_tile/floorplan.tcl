@@ -84,6 +84,30 @@ place_pairs [sram_instances {*g_group\[3\]*}] [expr {$west_end - $group_width - 
 # reorder buffer at the outer end of the east arm
 place_pairs [sram_instances {u_rob.*}] [expr {$width - $group_width - $site_width}] [expr {$arm_middle_y - $sram_height / 2}]
 
+# port registers beside their pins: the bag output buffer on the west edge of the horizontal arm,
+# the memory link's registers on the south edge of the vertical arm. Without these regions the
+# placer left them 250 to 300 um from their pins, where the port budgets leave about 100 um.
+proc guide_instances {name patterns left bottom right top} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[matches_any [plain_name $inst] $patterns]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts "region $name: $members instances in ($left $bottom) ($right $top)"
+}
+
+guide_instances bag_port {{^u_rob\.u_output_buffer\.}} \
+  0 [expr {$south_end + 10}] $port_reach [expr {$north_start - 10}]
+guide_instances memory_port {{^u_store\.u_mem_if\.(mem_req_|mem_link_ready|response_|credit_pulse)}} \
+  [expr {$west_end + 10}] 0 [expr {$east_start - 10}] $port_reach
+
 # the chip network's M7 bands, as routing blockages across the whole tile
 set band_layer [[ord::get_db_tech] findLayer M7]
 for {set band 0} {$band * $network_pitch < $width} {incr band} {
@@ -142,6 +166,21 @@ define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ept_lane
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 -halo $macro_halo
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# The lanes' abstracts show their real shapes near the edge, and the arms' M5 and M6 straps would
+# reach through the gaps into a lane to meet an M7 strap there. M5 and M6 over the lanes are closed
+# while the grid is built.
+set lane_closures {}
+foreach lane [instances_of ept_lane] {
+  set box [$lane getBBox]
+  foreach layer {M5 M6} {
+    lappend lane_closures [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 pdngen
+foreach closure $lane_closures {
+  odb::dbObstruction_destroy $closure
+}
 
 save_stage 2_floorplan

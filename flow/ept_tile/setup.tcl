@@ -34,6 +34,8 @@ set synchronizer_first_stages {{(^|\.)stage\[0\]}}
 
 # placement
 set placement_density 0.70
+# depth of the regions that keep port registers beside their pins
+set port_reach 20.0
 
 # repair after the tree: a margin on setup and hold for extraction, and for hold in flat timing
 set setup_margin 10
