@@ -41,3 +41,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the eight scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# inputs that the lane's logic does not need
+[[allow]]
+what = "unread_input"
+names = ["st_rsp_valid", "stg_addr[6]", "stg_addr[7]"]
+reason = "an answer comes a fixed six cycles after its request, so the lane knows when it is due and reads only st_rsp_retry; staging words lie at addresses 192 to 255, so stg_addr[7:6] is always 3 (an RTL assertion checks it) and the lane rebuilds it"
