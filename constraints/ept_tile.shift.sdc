@@ -27,11 +27,18 @@ source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 set register [at_mean_arrival clk_reg]
 
-# scan: chains 0 to 35 on clk; chain 36 on clk_reg, whose delays replace those of clk
-set_input_delay {*}$main -max 3000 [get_ports scan_in*]
-set_input_delay {*}$main -min 0 [get_ports scan_in*]
-set_output_delay {*}$main -max 3000 [get_ports scan_out*]
-set_output_delay {*}$main -min 0 [get_ports scan_out*]
+# scan, north edge: chains 0 to 35 on clk, chain 36 on clk_reg; each port has one reference
+# clock, since a delay counted from the mean arrival cannot be replaced
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$main -max 3000 [get_ports $clk_scan_in]
+set_input_delay {*}$main -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$main -max 3000 [get_ports $clk_scan_out]
+set_output_delay {*}$main -min 0 [get_ports $clk_scan_out]
 set_input_delay {*}$register -max 3000 [get_ports {scan_in[36]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$register -max 3000 [get_ports {scan_out[36]}]
