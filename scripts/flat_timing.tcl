@@ -21,13 +21,15 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_verilog $views/ept_lane.v
 read_verilog $views/ept_tile.v
 link_design ept_tile
-read_sdc $sdc
 
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-read_spef $views/ept_tile.spef
-foreach lane $lanes {
-  read_spef -path $lane $views/ept_lane.spef
+proc read_parasitics {} {
+  read_spef $::views/ept_tile.spef
+  foreach lane $::lanes {
+    read_spef -path $lane $::views/ept_lane.spef
+  }
 }
+read_parasitics
 
 # clocks are propagated only where both levels have a tree
 proc source_of {level} {
@@ -49,8 +51,16 @@ set lane_source [source_of ept_lane]
 set clocks ideal
 if {[dict get $top_source clocks] eq "propagated" && [dict get $lane_source clocks] eq "propagated"} {
   set clocks propagated
+  set ::clock_tree_built 1
+}
+
+# The port budgets count from the mean arrival of the propagated tree, so the constraints come
+# after the parasitics; the port loads that they set need the parasitics read again.
+read_sdc $sdc
+if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
+read_parasitics
 
 set out [open $result w]
 puts $out "session $mode $corner"
