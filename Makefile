@@ -105,6 +105,33 @@ build/ept_lane/ept_lane_%.lib: build/ept_lane/final.odb build/ept_lane/abstract.
 
 build/ept_lane/ept_lane.lef: build/ept_lane/ept_lane_SS.lib
 
+# the same views of the routed top, with the lanes' views of each corner
+build/ept_tile/abstract.sdc: constraints/ept_tile.func.sdc
+	grep -v set_driving_cell $< > $@
+
+build/ept_tile/ept_tile_%.lib: build/ept_tile/final.odb build/ept_tile/abstract.sdc flow/abstract.tcl
+	FLOW_CORNER=$* $(call layout,ept_tile,abstract_$*,flow/abstract.tcl)
+
+build/ept_tile/ept_tile.lef: build/ept_tile/ept_tile_SS.lib
+
+# hand-off views of both levels: GDS, abstract and timing views, routed netlists, parasitics,
+# constraints and the per-bank table of the row-store read
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: lane-route tile-final build/ept_tile/ept_tile.lef build/ept_tile/ept_tile_TT.lib build/ept_tile/ept_tile_FF.lib \
+         check-views bank-table
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp build/$$level/$$level.lef build/$$level/$${level}_SS.lib build/$$level/$${level}_TT.lib \
+	     build/$$level/$${level}_FF.lib $(HANDOFF)/; \
+	  cp $(CHECKS)/views/$$level.v $(HANDOFF)/$$level.v; \
+	  cp $(CHECKS)/views/$$level.spef $(HANDOFF)/$$level.spef; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
+	done
+	cp $(CHECKS)/bank_table.csv $(HANDOFF)/
+	ls $(HANDOFF)
+
 # global route of the placed top, with its congestion map
 tile-route: build/ept_tile/7_route_check.odb
 build/ept_tile/7_route_check.odb: build/ept_tile/6_placed.odb flow/common.tcl flow/ept_tile/setup.tcl flow/route_check.tcl

@@ -125,13 +125,13 @@ Hand-off views
      - the abstract, with outline, pins and obstructions, and the reserved M7 bands free
    * - Liberty
      - tile, lane
-     - timing views, one corner to a file, at SS and FF
+     - timing views, one corner to a file, at SS, TT and FF
    * - netlist
      - tile, lane
      - the routed Verilog netlists
    * - SPEF
      - tile, lane
-     - extracted parasitics for each corner
+     - extracted parasitics, one set for all corners
    * - SDC
      - tile, lane
      - constraints for the ``func`` and ``shift`` modes
@@ -144,14 +144,9 @@ Hand-off views
      - for every lane and bank, the seven stages of a row-store read and their slack from flat
        timing
 
-The project's Makefile builds these views from the last routed databases of both levels.
-
-
-Not yet available
------------------
-
-Both levels have been synthesized and placed, but not yet routed or signed off. None of the
-hand-off views above exists yet, and no figure for area, clock latency, slack, power or IR drop is
-available. The first cell counts, which are not final, are given in *Kaleidoscope-EPT
-specification*, section Sizing parameter. This document will point to the sign-off reports once
-the runs have been made.
+``make handoff`` builds both levels to GDS from a clean checkout and collects these views in
+``build/handoff``: each level's GDS, LEF and Liberty at SS, TT and FF, its routed netlist, its
+extracted parasitics (one set, since the kit has one set of extraction rules), both modes'
+constraints, and the per-bank table. The lane's views are the ones that the top is built and
+checked with. Which checks these layouts pass, and which stay open, is stated in the README and
+in the run records.

@@ -6,6 +6,11 @@ set corner $::env(FLOW_CORNER)
 foreach file [corner_libraries $corner] {
   read_liberty $file
 }
+if {[dict exists $block_liberty $corner]} {
+  foreach file [dict get $block_liberty $corner] {
+    read_liberty $file
+  }
+}
 read_db $build/final.odb
 read_sdc $build/abstract.sdc
 source $platform/setRC.tcl
