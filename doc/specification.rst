@@ -652,7 +652,14 @@ Power grid
 The top's supply grid uses M8 (horizontal) and M9 (vertical) over the whole tile, with vertical M7
 straps outside the reserved bands. The M7 straps cross the lanes' horizontal M6 supply pins
 wherever they meet, so the via stacks into a lane do not depend on its orientation. Inside a lane
-the grid runs on M1 to M6.
+the grid runs on M1 to M6: rails on M1 and M2, vertical M5 straps every 2.7 um and horizontal M6
+straps every 5.4 um, which are the lane's supply pins. In the arms of the top the M5 straps stand
+every 5.4 um.
+
+Most of a lane's drop lies on the thin M1 and M2 rails between a clock buffer, the cell that
+draws the most current, and the nearest M5 strap, worst where the rows stop at an SRAM's keep-out
+and feed a buffer from one side only. After the clock tree is built, each clock buffer is
+therefore moved onto the nearest pair of M5 straps that its row reaches, at both levels.
 
 The chip's micro-bumps over the tile lie on a 40 um grid, with VDD and VSS alternating in a
 checkerboard. Each bump feeds its rail over a 20 um pad footprint on the M9 straps, and the drop

@@ -10,5 +10,5 @@ gui::set_display_controls "*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 1600 runs/${level}_layout.png
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 900 runs/${level}_layout.png
 exit

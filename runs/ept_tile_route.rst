@@ -26,3 +26,77 @@ pins three tracks   -70.7 ps   -3.38 ns  +13.8 ps 12         608
 =================== ========== ========= ======== ========== ===========
 
 The first row is at global route, the second after the repair on extracted wires.
+
+Clean routes
+------------
+
+Timed on the routed database with propagated clocks, the second run's misses were of three kinds.
+The worst 16 ends were the lanes' scan ports in the functional mode (scan_in of lanes 2 and 3 at
+-70.7 ps, their scan_out at up to -41 ps): each crosses up to 300 um of the tile against the port
+budget of 41%. Next came ``bag_data`` (-28 ps) and ``mem_req_*`` (-27 ps), launched from registers
+250 to 300 um from their pins, and the reorder buffer's write data into its SRAMs (-18 ps).
+
+Three changes followed. Each lane chain passes a register in the top at either end, so its ends
+in the tile are short. The bag output buffer and the memory link's registers go into regions
+20 um deep at their pins. The lane abstract keeps its drawn shapes within 3 um of its edge instead
+of closing every layer up to it.
+
+With shapes grown to merge (the abstract's default), the pins and the lane's wires beside them
+merged into one obstruction, and 10 shorts remained at pins of lanes 2 and 3. With the drawn
+shapes the route was clean. Once the lane's M5 straps stood at 2.7 um, the arms' M6 straps
+reached through the gaps of the abstract into lane 1 to meet an M7 strap there, and their vias
+overlapped the lane grid's (8 cut shorts on VSS). M5 and M6 are now closed over the lanes while
+the grid is built.
+
+======================================= ========== ========= ======== ========== ===========
+Run                                     Setup      TNS       Hold     Overflow   Router DRC
+======================================= ========== ========= ======== ========== ===========
+scan registers, port regions, grown     +11.0 ps             +13.0 ps 137        10
+drawn shapes at the lane's edge         -17.5 ps             +13.3 ps            0
+lane straps at 2.7 um, buffers moved    +3.7 ps              +13.6 ps            8
+lane areas closed while the grid is     -1.6 ps    -2.7 ps   +12.7 ps 96         0
+built (commit ``247626e``)
+======================================= ========== ========= ======== ========== ===========
+
+Setup and hold are the router's extraction after the last repair (slow corner for setup, slow and
+fast for hold); overflow is the last global route's, over the held-back capacity. Blank cells were
+not read before the next run replaced the layout.
+
+Bag output stages spread along the arm (not kept)
+-------------------------------------------------
+
+The last run's worst ends were two bits of the reorder buffer's output queue (-1.6 ps): a read of a
+reorder SRAM, whose clock arrives 110 ps after the queue's, then 160 ps of wire, since the placer
+had drawn the queue 200 um west towards the stations. A run put the output queue into the strips
+beside the reorder SRAMs, the centre station into the tile's centre and the west station into the
+west arm, one hop of 110 to 200 um each. After the repair at placement it missed setup by 131.9 ps
+(TNS 88.9 ns, 2,013 ends), all on paths from the port buffer's ``spare_valid`` to the stations'
+data registers: the two stations and the port buffer move on one condition, which then had to
+cross 250 um of the arm in a cycle. The regions were taken out again, and the output path's shared
+move condition stands as a weakness of the RTL: the plan's two stations can only be spread along
+the arm once each stage stalls on its own (a skid buffer at each), which the bench would then
+have to cover again.
+
+Chained buffers and the ECO stage
+---------------------------------
+
+Sign-off's timing of the clean route read -9.0 ps at SS on the same reorder read that the router's
+extraction put at -1.6 ps: the reorder SRAM is clocked at 437 ps, the queue register at 326 ps,
+and the read data crosses eight repeaters and then five buffers in a row, each within a few um of
+the next and driving 1.5 fF, which an earlier repair had left (75 ps). The ECO stage's repair
+keeps placed cells in place and had taken its changes back. The stage now first removes each
+buffer on a path short of the setup margin that lies within 5 um of its one driver and its one
+load. A run that raised the top's setup margin from 10 to 20 ps in every repair instead ended at
++2.6 ps and was not kept.
+
+===================================== ========== ========= ======== ========== ===========
+Run                                   Setup      TNS       Hold     Overflow   Router DRC
+===================================== ========== ========= ======== ========== ===========
+ECO as before (commit ``c3cbb61``)    -1.6 ps    -2.7 ps   +12.7 ps 96         0
+setup margin 20 ps, buffers removed   +2.6 ps    0         +11.0 ps            0
+buffers removed (commit ``bb97826``)  +4.7 ps    0         +12.7 ps 96         0
+===================================== ========== ========= ======== ========== ===========
+
+The ECO stage removed six buffers on 25 late ends. All figures are the router's extraction after
+the ECO stage.
+

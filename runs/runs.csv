@@ -6,3 +6,12 @@ lane_signoff_stale_gds,ept_lane,sign-off,0.0306,0.0,0.0147,0,0,18500,runs/ept_la
 lane_signoff_final,ept_lane,sign-off,0.0318,0.0,0.0156,0,0,18511,runs/ept_lane_signoff.rst
 tile_first_route,ept_tile,detailed route,-0.1078,-15.51,0.0049,55,1076,158576,runs/ept_tile_route.rst
 tile_lane_views_routed,ept_tile,final,-0.0707,-3.384,0.0138,12,608,,runs/ept_tile_route.rst
+lane_straps_2p7,ept_lane,final,0.0199,0.0,0.0152,,0,,runs/ept_lane_supply.rst
+lane_clock_buffers_on_straps,ept_lane,final,0.0282,0.0,0.0149,2,0,18496,runs/ept_lane_supply.rst
+tile_scan_registers_port_regions,ept_tile,final,0.0110,,0.0130,137,10,,runs/ept_tile_route.rst
+tile_lane_edge_drawn,ept_tile,final,-0.0175,,0.0133,,0,,runs/ept_tile_route.rst
+tile_lane_straps_2p7,ept_tile,final,0.0037,,0.0136,,8,,runs/ept_tile_route.rst
+tile_grid_closed_over_lanes,ept_tile,final,-0.0016,-0.0027,0.0127,96,0,159070,runs/ept_tile_route.rst
+tile_output_stages_spread,ept_tile,repair after placement,-0.1319,-88.94,0.0071,,,,runs/ept_tile_route.rst
+tile_setup_margin_20,ept_tile,final,0.0026,0.0,0.0110,,0,159157,runs/ept_tile_route.rst
+tile_eco_chained_buffers,ept_tile,final,0.0047,0.0,0.0127,96,0,159070,runs/ept_tile_route.rst
