@@ -16,13 +16,6 @@ report_worst_slack -min -digits 1
 
 remove_fillers
 global_route -start_incremental
-
-# The constraints hold scan_en by case analysis, and the repair passes constant nets by, but
-# sign-off limits their slew too: an inverter of the lane's scan_en tree drove twelve others at
-# 332 ps against 320. The tree is repaired with scan_en free, a fifth under the limits.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
 source flow/$level/eco.tcl
 detailed_placement
 global_route -end_incremental

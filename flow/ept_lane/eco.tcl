@@ -1,3 +1,10 @@
+# The constraints hold scan_en by case analysis, and the repair passes constant nets by, but
+# sign-off limits their slew too: an inverter of the lane's scan_en tree drove twelve others at
+# 332 ps against 320. The tree is repaired with scan_en free, a fifth under the limits.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+
 # the ends that sign-off's extraction leaves short of setup or hold, with the flow's margins;
 # cells already placed stay where they are, so only the new and resized cells move
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves

@@ -1,6 +1,6 @@
-# Earlier repairs left short chains of buffers on some late paths, each buffer within a few um
-# of its driver and its one load, so that it adds its delay for nothing. The buffers of such
-# chains on the ends short of the setup margin are taken out first.
+# Earlier repairs left chains of buffers on some late paths, each buffer between two others
+# within a few um, so that it adds its delay for nothing. The inner buffers of such chains on
+# the ends short of the setup margin are taken out first.
 set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
 set block [ord::get_db_block]
 proc distance {from to} {
@@ -26,14 +26,30 @@ foreach end $ends {
     }
     set load [get_full_name [get_cells -of_objects $loads]]
     set driver [get_full_name [get_cells -of_objects $drivers]]
+    if {![string match BUF* [get_property [get_cells $driver] ref_name]]
+        || ![string match BUF* [get_property [get_cells $load] ref_name]]} {
+      continue
+    }
     if {[distance $driver $name] < 5.0 && [distance $name $load] < 5.0 && $name ni $chained} {
       lappend chained $name
     }
   }
 }
+
+# the removal is kept only where it leaves the worst setup slack better
 puts "eco: [llength $chained] chained buffers on [llength $ends] late ends"
 if {[llength $chained] > 0} {
+  set before [sta::worst_slack -max]
+  begin_trial
   remove_buffers {*}$chained
+  set after [sta::worst_slack -max]
+  if {$after > $before} {
+    end_trial -keep
+    puts "eco: removed, worst setup slack [format %.1f $before] to [format %.1f $after] ps"
+  } else {
+    end_trial -undo
+    puts "eco: kept, since worst setup slack went from [format %.1f $before] to [format %.1f $after] ps"
+  }
 }
 
 # the ends that sign-off's extraction leaves short of setup or hold, with the flow's margins;
