@@ -15,9 +15,26 @@ It still fails ir (1.36% VDD, 1.39% VSS against 0.6%, at a leaf clock buffer bes
 SRAMs), gatesim (the top's assertion lane_credit_bound fires at time 0, before reset), structure
 (three unread inputs in the RTL) and record. These stand in signoff/pending.
 
-============ ========== ========== ======== ========= ==========
-Run          Setup      Hold       DRC      LVS       IR (VSS)
-============ ========== ========== ======== ========= ==========
-first        +30.6 ps   +14.7 ps   stale    stale     1.61%
-second       +31.8 ps   +15.6 ps   0        pass      1.39%
-============ ========== ========== ======== ========= ==========
+The third run, on the lane with M5 straps at 2.7 um and its clock buffers on the straps (commit
+``aa41470`` and later), passed ir at 0.32% on VDD and 0.40% on VSS, gatesim (the bench's resets now
+fall at power-up and its assertions start after reset) and structure (the three unread inputs are
+listed with their reason), but failed electrical: twelve pins of the scan enable tree had 332 ps of
+slew against 320, behind one INVx1 that the repairs had passed by as a constant net. The ECO stage
+now repairs that tree with scan_en free. The fourth run signed the lane off::
+
+    SIGNOFF PASS ept_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    setup_slack_ns=0.03262 hold_slack_ns=0.014619 power_mw=76.622 synth_cells=70536 die_area_um2=28781
+
+Its figures stand in ``runs/signoff.csv`` (written with ``--record``). The mutants check passed
+with 30 of 30 drawn mutants caught and 17 of 20 in control logic (the bars are 26 and 14); the
+three control survivors are in the reader's answer and release logic and the projection's result
+hand-over.
+
+============ ========== ========== ======== ========= ========== ==========
+Run          Setup      Hold       DRC      LVS       IR (VSS)   Electrical
+============ ========== ========== ======== ========= ========== ==========
+first        +30.6 ps   +14.7 ps   stale    stale     1.61%      fail
+second       +31.8 ps   +15.6 ps   0        pass      1.39%      pass
+third        +32.6 ps   +14.6 ps   0        pass      0.40%      fail
+fourth       +32.6 ps   +14.6 ps   0        pass      0.40%      pass
+============ ========== ========== ======== ========= ========== ==========

@@ -15,3 +15,4 @@ tile_grid_closed_over_lanes,ept_tile,final,-0.0016,-0.0027,0.0127,96,0,159070,ru
 tile_output_stages_spread,ept_tile,repair after placement,-0.1319,-88.94,0.0071,,,,runs/ept_tile_route.rst
 tile_setup_margin_20,ept_tile,final,0.0026,0.0,0.0110,,0,159157,runs/ept_tile_route.rst
 tile_eco_chained_buffers,ept_tile,final,0.0047,0.0,0.0127,96,0,159070,runs/ept_tile_route.rst
+lane_signoff_pass,ept_lane,sign-off,0.0326,0.0,0.0146,2,0,18496,runs/ept_lane_signoff.rst
