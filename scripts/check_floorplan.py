@@ -38,6 +38,8 @@ RESERVED_SHARE = 1.0 / 3.0
 TILE_PIN_EDGES = {"req_": "west", "bag_": "west", "clk": "west", "clk_reg": "west", "rst_n": "west",
                   "rst_reg_n": "west", "mem_": "south", "reg_": "north", "scan_": "north"}
 TILE_CHAINS = {"clk": [32, 33, 34, 35], "clk_reg": [36]}
+# the registers at either end of the lanes' chains, which stay plain flops, one each a chain
+TILE_PLAIN_FLOPS = (r"^lane_scan_(in|out_q)\[\d+\]", 64)
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 failures = []
@@ -273,11 +275,18 @@ def source_port(net):
     return None
 
 
-def check_chains(block, chains, excluded, label):
+def check_chains(block, chains, excluded, label, plain_registers=(None, 0)):
     scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
-    plain_flops = [inst for inst in block.getInsts() if re.match(r"DFFHQN", inst.getMaster().getName())]
-    check(scan_flops and not plain_flops,
-          f"{label}: {len(scan_flops)} scan flops, {len(plain_flops)} flops left without a scan twin")
+    plain_flops = [inst.getName().replace("\\", "") for inst in block.getInsts()
+                   if re.match(r"DFFHQN", inst.getMaster().getName())]
+    pattern, wanted = plain_registers
+    allowed = [name for name in plain_flops if pattern and re.match(pattern, name)]
+    left = [name for name in plain_flops if name not in allowed]
+    check(scan_flops and not left,
+          f"{label}: {len(scan_flops)} scan flops, {len(left)} flops left without a scan twin")
+    if pattern:
+        check(len(allowed) == wanted,
+              f"{label}: {len(allowed)} plain registers at the ends of the lanes' chains ({wanted} wanted)")
     visited = set()
     for clock, ports in chains.items():
         for port in ports:
@@ -506,7 +515,7 @@ def check_tile(block, wanted, chains):
     check_tile_supply(block)
     if chains:
         excluded = [pattern.strip("{}") for pattern in [wanted.get("synchronizer_first_stages", "")] if pattern]
-        check_chains(block, TILE_CHAINS, excluded, "ept_tile")
+        check_chains(block, TILE_CHAINS, excluded, "ept_tile", TILE_PLAIN_FLOPS)
 
 
 def main():
