@@ -2,14 +2,6 @@ source flow/$::env(FLOW_LEVEL)/setup.tcl
 set ::clock_tree_built 1
 load_routed_stage 12_filled {SS FF}
 
-# sign-off's own extraction, in place of the flow's, where a run was made on this routed database
-foreach corner {SS FF} {
-  set spef build/signoff/$level/parasitics/$corner.spef
-  if {[file exists $spef] && [file mtime $spef] > [file mtime $build/12_filled.odb]} {
-    read_spef -corner $corner $spef
-    puts "eco: $corner parasitics from $spef"
-  }
-}
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
