@@ -47,8 +47,8 @@ Clocks
 ``clk`` is the pseudo-channel's beat clock, which the HBM controller's port and the tile share. It
 enters at the middle of the west edge. ``clk_reg`` is asynchronous to it and enters beside it. In
 the shift mode both ports carry the shift clock and ``scan_en`` is high. The periods are given in
-*Kaleidoscope-EPT specification*, section Targets. The tile's clock insertion delay will come from
-its timing views, which are not yet produced.
+*Kaleidoscope-EPT specification*, section Targets. The tile's clock insertion delay is in its
+timing views, which ``make handoff`` writes.
 
 The scan chains are assigned to ``scan_in`` and ``scan_out`` as *Kaleidoscope-EPT interface*,
 table Scan chains, gives. No chain crosses between ``clk`` and ``clk_reg``, and every flop of a

@@ -1048,9 +1048,7 @@ notices, which only the testbench exercises.
 Status
 ------
 
-Both levels have been synthesized and placed, and the top's first floorplan has been globally
-routed. The first cell counts are given in `Sizing parameter`_, C is 64 and the outline is the
-one in `Regions`_. Routing, flat timing and sign-off have not yet run, so no area, slack or drop
-figure is given. The run records and the per-bank latency and slack table will carry them. Until
-the routed lane's timing views exist, top figures that cross a lane pin rest on the placed lane's
-slow-corner view and are estimates.
+Both levels are routed to GDS by the committed flow. The lane is signed off, the top passed the
+sign-off checks that ran on a layout built with an earlier ECO stage, and a clean build of the
+top misses setup on the reorder buffer's paths. The run records and the README give the figures
+and what is open. Paths that touch an SRAM rest on its typical-only view and are estimates.

@@ -27,8 +27,13 @@ now repairs that tree with scan_en free. The fourth run signed the lane off::
 
 Its figures stand in ``runs/signoff.csv`` (written with ``--record``). The mutants check passed
 with 30 of 30 drawn mutants caught and 17 of 20 in control logic (the bars are 26 and 14); the
-three control survivors are in the reader's answer and release logic and the projection's result
-hand-over.
+three control survivors were each applied by hand and every port logged over all twelve runs.
+``beat_valid`` with ``tag_read`` stuck at 1 (reader, line 309) changes nothing at the ports after
+reset: the case needs a stage marked narrow with no read, which only the first reset cycles hold.
+The inverted ``grants == 3'd4`` (projection, line 241) delays the result register's early release,
+and ``releasing`` stuck at 0 (reader, line 119) delays a hot read by a cycle when its bank is being
+released; both change only timing that the interface leaves free (bags of two 16-element narrow
+rows take 10.0 cycles instead of 8.0 under the first, the workload 4.000 under both).
 
 ============ ========== ========== ======== ========= ========== ==========
 Run          Setup      Hold       DRC      LVS       IR (VSS)   Electrical

@@ -1,5 +1,5 @@
 Lane supply: strap pitch and clock buffers on the straps
-======================================================
+========================================================
 
 The lane's first whole sign-off failed ir at 1.36% on VDD and 1.39% on VSS against the lane's
 share of 0.6% (9.75 mV). The map of instance voltages put the drop at a few points, not over the

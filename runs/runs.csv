@@ -16,3 +16,5 @@ tile_output_stages_spread,ept_tile,repair after placement,-0.1319,-88.94,0.0071,
 tile_setup_margin_20,ept_tile,final,0.0026,0.0,0.0110,,0,159157,runs/ept_tile_route.rst
 tile_eco_chained_buffers,ept_tile,final,0.0047,0.0,0.0127,96,0,159070,runs/ept_tile_route.rst
 lane_signoff_pass,ept_lane,sign-off,0.0326,0.0,0.0146,2,0,18496,runs/ept_lane_signoff.rst
+tile_signoff_d25a808_build,ept_tile,sign-off,0.0100,0.0,0.0129,96,0,159070,runs/ept_tile_signoff.rst
+tile_clean_build_085f163,ept_tile,final,-0.0628,-18.71,0.0113,,0,,runs/ept_tile_signoff.rst
