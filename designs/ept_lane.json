@@ -47,7 +47,6 @@
       "rtl/tile/ept_request_station.sv",
       "rtl/tile/ept_return_station.sv",
       "rtl/tile/ept_rob.sv",
-      "rtl/tile/ept_rob_output_buffer.sv",
       "rtl/tile/ept_rob_output_queue.sv",
       "rtl/tile/ept_rob_result_buffer.sv",
       "rtl/tile/ept_rob_scheduler.sv",

@@ -356,12 +356,14 @@ sees the release one cycle later. RTL assertions check that the queue never over
 live slot is reallocated.
 
 The output queue feeds a two-entry output buffer at the port through two stations on the way west.
-The stations and the queue move together on the buffer's registered ready. The buffer drives
-``bag_valid``, ``bag_data`` and ``bag_last`` from flops. The buffer takes ``bag_ready``
-unregistered from the port and passes a registered ready back to the queue. The extra entry covers
-the beat that the queue sends in the cycle in which the registered ready is still high. A
-registered ``bag_ready`` in front of the handshake would take beats that the consumer never
-accepted.
+Each station is a two-entry stage of the same kind as the buffer: its output is a register, its
+spare entry catches the beat that arrives in the cycle in which its registered ready is still
+high, and that ready goes back to the stage before it only. No handshake signal therefore spans
+more than one stage, so the stages can stand apart along the horizontal arm. The buffer drives
+``bag_valid``, ``bag_data`` and ``bag_last`` from flops and takes ``bag_ready`` unregistered from
+the port. A registered ``bag_ready`` in front of the handshake would take beats that the consumer
+never accepted. A beat moves one stage a cycle while nothing stalls, as with a single registered
+ready, and the stations hold up to six beats besides the queue's four.
 
 The front end accepts a request beat only while enough slots are free for every bag that the
 beats it may still take can start, as derived in `Reorder buffer and admission`_.
@@ -1000,7 +1002,7 @@ faults seeded to see them caught are described in *Protocol models*, which is ke
      - the parse queue and registered ``req_ready``, the free count, the frame with its written
        table, the write pick, the SRAM registers, the output queue, the two stations, the port
        buffer and the lanes' result buffers with their credits, register by register as built
-     - 4 slots, 1 lookup a beat, 2 lanes, quads of 2 words, 4 credits a lane, about 1.8 million
+     - 4 slots, 1 lookup a beat, 2 lanes, quads of 2 words, 4 credits a lane, about 3.3 million
        states
      - beats of several lookups (admission is checked in its scaled form), the data, the
        quiesce, the lanes' inner timing and throughput

@@ -92,7 +92,9 @@ type
     qcount: queue_count_t;
     queue: array [queue_index_t] of beat_data_t;
     centre: beat_data_t;
+    centre_spare: beat_data_t;
     west: beat_data_t;
+    west_spare: beat_data_t;
     out: beat_data_t;
     spare: beat_data_t;
 
@@ -231,7 +233,9 @@ begin
     rename(x.queue[i].slot);
   end;
   rename(x.centre.slot);
+  rename(x.centre_spare.slot);
   rename(x.west.slot);
+  rename(x.west_spare.slot);
   rename(x.out.slot);
   rename(x.spare.slot);
   rename(x.expect_slot);
@@ -281,7 +285,9 @@ begin
     clear_beat(t.queue[i]);
   end;
   clear_beat(t.centre);
+  clear_beat(t.centre_spare);
   clear_beat(t.west);
+  clear_beat(t.west_spare);
   clear_beat(t.out);
   clear_beat(t.spare);
 
@@ -306,6 +312,12 @@ var
   open: boolean;
   push: boolean;
   advance: boolean;
+  centre_ready: boolean;
+  west_ready: boolean;
+  centre_open: boolean;
+  west_open: boolean;
+  centre_push: boolean;
+  west_push: boolean;
   pop: boolean;
   reserved: 0 .. 8;
   room: boolean;
@@ -354,20 +366,48 @@ begin
     n.spare := t.west;
   end;
 
-  -- queue and both stations move together on the registered ready
-  pop := t.qcount > 0 & advance;
-  if advance then
-    n.west := t.centre;
-    if pop then
+  -- each station is a two-entry stage like the port buffer, with a registered
+  -- ready back to the stage before it
+  west_ready := !t.west_spare.valid;
+  west_open := !t.west.valid | advance;
+  west_push := t.centre.valid & west_ready;
+  if west_open then
+    if t.west_spare.valid then
+      n.west := t.west_spare;
+    elsif west_push then
+      n.west := t.centre;
+    else
+      clear_beat(n.west);
+    end;
+    clear_beat(n.west_spare);
+  elsif west_push then
+    n.west_spare := t.centre;
+  end;
+
+  centre_ready := !t.centre_spare.valid;
+  centre_open := !t.centre.valid | west_ready;
+  centre_push := t.qcount > 0 & centre_ready;
+  if centre_open then
+    if t.centre_spare.valid then
+      n.centre := t.centre_spare;
+    elsif centre_push then
       n.centre := t.queue[0];
-      for i: 0 .. QUEUE - 2 do
-        n.queue[i] := t.queue[i + 1];
-      end;
-      clear_beat(n.queue[QUEUE - 1]);
-      n.qcount := t.qcount - 1;
     else
       clear_beat(n.centre);
     end;
+    clear_beat(n.centre_spare);
+  elsif centre_push then
+    n.centre_spare := t.queue[0];
+  end;
+
+  -- the queue pops on the centre station's registered ready
+  pop := centre_push;
+  if pop then
+    for i: 0 .. QUEUE - 2 do
+      n.queue[i] := t.queue[i + 1];
+    end;
+    clear_beat(n.queue[QUEUE - 1]);
+    n.qcount := t.qcount - 1;
   end;
 
   -- sram output captured
@@ -558,6 +598,8 @@ invariant "free count counts the live slots"
 
 cover "output queue full" t.qcount = QUEUE;
 cover "port buffer full" t.spare.valid;
+cover "centre station full" t.centre_spare.valid;
+cover "west station full" t.west_spare.valid;
 cover "every slot live" busy_slots() = SLOTS;
 cover "beat held back for want of reorder slots" t.beat_count = 0 & !t.req_ready & t.free < ADMIT_ONE;
 cover "bag_valid low between beats of one bag" !t.out.valid & t.expect_beat != 0;

@@ -33,10 +33,12 @@ module ept_rob #(
   logic [3:0][127:0]     sram_rdata;
   logic                  queue_valid;
   logic [256:0]          queue_beat;
-  logic                  advance;
+  logic                  queue_ready;
   logic                  centre_valid;
+  logic                  centre_ready;
   logic [256:0]          centre_beat;
   logic                  west_valid;
+  logic                  west_ready;
   logic [256:0]          west_beat;
   logic                  port_valid;
   logic [256:0]          port_beat;
@@ -102,38 +104,41 @@ module ept_rob #(
     .room       (room),
     .sram_rdata (sram_rdata),
     .out_valid  (queue_valid),
-    .out_ready  (advance),
+    .out_ready  (queue_ready),
     .out_data   (queue_beat[255:0]),
     .out_last   (queue_beat[256])
   );
 
-  // two stations on the way west, then the port buffer; all three stages move
-  // together on its registered ready
+  // two stations on the way west, then the port buffer; each stage is a two-entry station
+  // whose registered ready goes back one stage only, so the stages can stand apart
   ept_rob_station #(.WIDTH(257)) u_station_centre (
     .clk       (clk),
     .rst_n     (rst_n),
-    .advance   (advance),
     .in_valid  (queue_valid),
+    .in_ready  (queue_ready),
     .in_data   (queue_beat),
     .out_valid (centre_valid),
+    .out_ready (centre_ready),
     .out_data  (centre_beat)
   );
 
   ept_rob_station #(.WIDTH(257)) u_station_west (
     .clk       (clk),
     .rst_n     (rst_n),
-    .advance   (advance),
     .in_valid  (centre_valid),
+    .in_ready  (centre_ready),
     .in_data   (centre_beat),
     .out_valid (west_valid),
+    .out_ready (west_ready),
     .out_data  (west_beat)
   );
 
-  ept_rob_output_buffer #(.WIDTH(257)) u_output_buffer (
+  // the port buffer takes bag_ready unregistered and drives the port from flops
+  ept_rob_station #(.WIDTH(257)) u_output_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (west_valid),
-    .in_ready  (advance),
+    .in_ready  (west_ready),
     .in_data   (west_beat),
     .out_valid (port_valid),
     .out_ready (bag_ready),
