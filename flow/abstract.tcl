@@ -14,12 +14,12 @@ if {[dict exists $block_liberty $corner]} {
 read_db $build/final.odb
 read_sdc $build/abstract.sdc
 source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 if {$corner eq "SS"} {
   # The used layers are closed, except within 3 um of the edge, where the real shapes stay so
   # that the top's router can reach the pins. Grown shapes merged with the pins and left ten
   # shorts at the top's pins, so the shapes keep their drawn size.
-  write_abstract_lef -bloat_factor 0 -edge_detail 3 $build/$level.lef
+  write_block_abstract $build/$level.lef
 }

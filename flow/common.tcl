@@ -3,6 +3,13 @@ set level $::env(FLOW_LEVEL)
 set build build/$level
 set_thread_count 8
 
+# the layout tool's own commands, behind procedures of the flow's (extract_wires, repair_on_wires
+# and the rest)
+if {![info exists ::env(FLOW_HOOKS)]} {
+  error "FLOW_HOOKS must name the layout tool's hook script"
+}
+source $::env(FLOW_HOOKS)
+
 # technology and cells
 set lef_files [list \
   $platform/lef/asap7_tech_1x_201209.lef \
@@ -95,7 +102,7 @@ proc load_routed_stage {stage corners} {
   read_db $::build/$stage.odb
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_wire_values
-  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+  extract_wires
   read_sdc constraints/$::level.func.sdc
   set_dont_use $::barred_cells
 }

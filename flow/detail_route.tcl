@@ -7,6 +7,6 @@ foreach {layers adjustment} $routing_adjustment {
 }
 global_route -congestion_report_file $build/10_routed_congestion.rpt
 detailed_route -output_drc $build/10_routed_drc.rpt -verbose 1
-check_wiring
+check_routes
 
 save_stage 10_routed

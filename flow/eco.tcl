@@ -19,7 +19,7 @@ global_connect
 check_placement -verbose
 
 set_wire_values
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

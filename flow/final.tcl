@@ -10,7 +10,7 @@ write_verilog -remove_cells $filler_cells $build/final.v
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_values
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 read_sdc constraints/$level.func.sdc
 report_design_area
 report_clock_latency -clock clk

@@ -7,16 +7,13 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 # repair on extracted wires; each round routes its changes and extracts again
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -output_drc $build/11_route_repair_drc.rpt]
+repair_on_wires $setup_margin $hold_margin $build/11_route_repair_drc.rpt
 
 # antennas: the router cures what the technology LEF's rules find
 check_antennas -report_file $build/11_route_repair_antenna.rpt
-check_wiring
-detailed_route -check_only -output_drc $build/11_route_repair_drc.rpt
+check_routing $build/11_route_repair_drc.rpt
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_wires
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -40,19 +40,19 @@ foreach end $ends {
 puts "eco: [llength $chained] chained buffers on [llength $ends] late ends"
 if {[llength $chained] > 0} {
   set before [sta::worst_slack -max]
-  begin_trial
+  begin_try
   remove_buffers {*}$chained
   set after [sta::worst_slack -max]
   if {$after > $before} {
-    end_trial -keep
+    end_try 1
     puts "eco: removed, worst setup slack [format %.1f $before] to [format %.1f $after] ps"
   } else {
-    end_trial -undo
+    end_try 0
     puts "eco: kept, since worst setup slack went from [format %.1f $before] to [format %.1f $after] ps"
   }
 }
 
 # the ends that sign-off's extraction leaves short of setup or hold, with the flow's margins;
 # cells already placed stay where they are, so only the new and resized cells move
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+repair_setup_in_place $setup_margin
 repair_timing -hold -hold_margin $hold_margin
