@@ -47,3 +47,12 @@ proc end_try {keep} {
 proc write_block_abstract {file} {
   write_abstract_lef -bloat_factor 0 -edge_detail 3 $file
 }
+
+# repair settings: the area that 1 % of the period is worth (set_opt_config -area_per_period), and
+# with it the repair's going on to close the ends within reach (-close_reachable); a level that
+# sets no repair_area_per_period keeps laypnr's own
+proc apply_repair_settings {} {
+  if {[info exists ::repair_area_per_period]} {
+    set_opt_config -area_per_period $::repair_area_per_period -close_reachable 1
+  }
+}
