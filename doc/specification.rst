@@ -583,13 +583,19 @@ of 8.
 Each bank group is two mirrored pairs of standing macros. The two macros of a pair face their pin
 edges across a 12 um channel that holds the bank port registers, the bank output registers and the
 pair's 2:1 return select. A group measures about 91 by 84 um and is placed at the inner end of its
-arm. The reorder buffer's four SRAMs, also two mirrored pairs of standing macros, fill the outer
-end of the east arm with the lanes' result buffers and the write scheduler. The bag output runs
-west through the centre to its port in two stations. The front end fills the outer part of the west
-arm, the memory interface that of the south arm and the register block that of the north arm. The
-top's units are placed without regions, because fencing them made setup slack worse at the first
-placement. None of the arms is a plain channel, and the floorplan check fails on any gap between
-lanes wider than 12 um that holds no top cells.
+arm. The reorder buffer's four SRAMs, also two mirrored pairs of standing macros, fill the outer end
+of the east arm, and its output queue stands in their channels and beside them. With the lanes at
+their outline at freeze the arm has no room left beside group E and these SRAMs, so the lanes'
+result buffers stand at the east side of the centre and in the north arm's east channel, and the
+write scheduler in group E's middle channel. The bag output runs west through the centre to its port
+in two stations. The front end fills the outer part of the west arm, the memory interface that of
+the south arm and the register block that of the north arm. The top's units are placed without
+fences, because fencing them made setup slack worse at the first placement. Regions that other cells
+may share hold only the registers whose places the floorplan decides: the bag output buffer at the
+west edge, the memory link's registers at the south edge and the reorder buffer's output queue
+beside its SRAMs. The bag output's two stations are left to the placer: each has its own registered
+ready, so they may stand apart. None of the arms is a plain channel, and the floorplan check fails
+on any gap between lanes wider than 12 um that holds no top cells.
 
 Pins
 ~~~~

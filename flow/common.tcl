@@ -92,6 +92,7 @@ proc load_stage {stage {corners {}}} {
   }
   read_db $::build/$stage.odb
   constrain
+  apply_repair_settings
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
@@ -105,6 +106,7 @@ proc load_routed_stage {stage corners} {
   extract_wires
   read_sdc constraints/$::level.func.sdc
   set_dont_use $::barred_cells
+  apply_repair_settings
 }
 
 proc save_stage {stage} {

@@ -108,6 +108,15 @@ guide_instances bag_port {{^u_rob\.u_output_buffer\.}} \
 guide_instances memory_port {{^u_store\.u_mem_if\.(mem_req_|mem_link_ready|response_|credit_pulse)}} \
   [expr {$west_end + 10}] 0 [expr {$east_start - 10}] $port_reach
 
+# The output queue stays beside the reorder buffer's SRAMs, which it reads. Left free, the placer
+# drew it to the centre with the stations, and its capture from the SRAMs ran 230 um. The two
+# stations stay free: each is a two-entry stage with its own registered ready, so the placer may
+# spread them along the arm. Regions for them at fixed places (the centre's east side and the west
+# arm's inner end) left the queue's ready 150 um from the queue and missed setup by 112 ps.
+set rob_left [expr {$width - $group_width - $site_width}]
+guide_instances rob_queue {{^u_rob\.u_queue\.}} [expr {$rob_left - 5}] [expr {$south_end + 5}] \
+  $width [expr {$north_start - 5}]
+
 # the chip network's M7 bands, as routing blockages across the whole tile
 set band_layer [[ord::get_db_tech] findLayer M7]
 for {set band 0} {$band * $network_pitch < $width} {incr band} {
