@@ -52,7 +52,58 @@ if {[llength $chained] > 0} {
   }
 }
 
+# An SRAM whose inputs miss setup while its reads have far more to spare is clocked a little
+# later: its clock buffer takes a smaller size. The reorder buffer's write data from the centre
+# missed by under 2 ps on a top whose reads from those SRAMs had 70 ps or more. Each size is a
+# trial, kept where the worst setup slack improves and hold keeps its margin.
+proc macro_setup_slack {pins} {
+  set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  get_property [lindex $paths 0] slack
+}
+
+set clock_sizes {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
+foreach sram [instances_of fakeram_256x128] {
+  set name [plain_name $sram]
+  set cell [get_cells $name]
+  set inputs [get_pins -of_objects $cell -filter "direction==input"]
+  set input_slack [macro_setup_slack $inputs]
+  if {$input_slack >= $setup_margin} {
+    continue
+  }
+  set paths [find_timing_paths -from $cell -path_delay max -group_path_count 1]
+  set output_slack [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : 1e9}]
+  set driver [[[$sram findITerm clk] getNet] getFirstOutput]
+  set buffer [$driver getInst]
+  set size [[$buffer getMaster] getName]
+  set start [lsearch -exact $clock_sizes $size]
+  if {$output_slack < 50.0 || $start < 0} {
+    continue
+  }
+  set buffer_name [plain_name $buffer]
+  foreach smaller [lrange $clock_sizes [expr {$start + 1}] end] {
+    set before [sta::worst_slack -max]
+    begin_try
+    replace_cell [get_cells $buffer_name] $smaller
+    set after [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    if {$after > $before && $hold >= $hold_margin} {
+      end_try 1
+      puts "eco: $name clocked later through $smaller, worst setup slack [format %.1f $before] to [format %.1f $after] ps"
+    } else {
+      end_try 0
+      break
+    }
+  }
+}
+
 # the ends that sign-off's extraction leaves short of setup or hold, with the flow's margins;
 # cells already placed stay where they are, so only the new and resized cells move
 repair_setup_in_place $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# hold is repaired only where it misses its margin: padding ends that already meet it added 114
+# buffers, whose routes cost setup slack
+if {[sta::worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
