@@ -100,3 +100,50 @@ buffers removed (commit ``bb97826``)  +4.7 ps    0         +12.7 ps 96         0
 The ECO stage removed six buffers on 25 late ends. All figures are the router's extraction after
 the ECO stage.
 
+
+Clean build and the bag output's stations
+-----------------------------------------
+
+The layouts above were built on a lane whose ECO stage had read sign-off's extraction of an earlier
+run. Built from a clean checkout (commit ``085f163``, the lane's layout and views then byte for byte
+those of every later clean build), the top missed setup by 62.8 ps with 18.7 ns of total negative
+slack. Its misses lay on the reorder buffer: the output queue, 230 um from the SRAM outputs it
+captures, into the centre station; the stations' hop west; and the scheduler's write data into the
+SRAMs. All three stages of the output path moved on one registered ready from the port buffer, so
+the placer kept them together near the centre.
+
+Each station now has its own registered ready (commit ``3066760``), and the runs below start from
+the clean lane's views. Figures are the router's extraction after the stage named.
+
+============================================== ========== ========= ======== ============= ===========
+Run                                            Setup      TNS       Hold     Stage         Router DRC
+============================================== ========== ========= ======== ============= ===========
+clean checkout, shared ready (``085f163``)     -62.8 ps   -18.7 ns  +11.3 ps ECO           0
+regions for the queue and both stations        -112.2 ps  -50.5 ns  +10.6 ps ECO
+region for the queue alone                     -14.1 ps   -0.90 ns  +13.7 ps ECO           0
+as before, SRAMs clocked one buffer late       -21.4 ps   -2.19 ns  +12.9 ps ECO
+queue region, repair price 20 (``98751bf``)    -0.7 ps    -0.7 ps   +13.5 ps route repair  0
+as before, after the ECO stage then            -1.9 ps    -1.9 ps   +13.5 ps ECO           0
+as before, a data-lane copy for each SRAM      -148.2 ps  -22.8 ns  +4.2 ps  repair after
+                                                                             the tree
+ECO with the late SRAM clock (``f472432``)     +8.4 ps    0         +13.5 ps ECO           0
+============================================== ========== ========= ======== ============= ===========
+
+With regions that fixed the centre station at the centre's east side and the west station at the
+west arm's inner end, the queue's ready came from a register 150 um away and fed the queue's room
+and the scheduler's read decision in the same cycle; the stations' regions were taken out. Left
+free, the placer put the centre station beside the group E channels and the west station at group
+W's outer side, and the misses that remained were the scheduler's write data into the reorder SRAMs:
+the data-lane register drove the 512 bits' select through 226 ps of gates and buffers before the
+muxes, then 150 to 220 um of wire. Clocking all four reorder SRAMs one buffer later moved that slack
+to their reads into the queue, which then missed. A copy of the data-lane register for each SRAM was
+placed beside the first, in the middle of the result buffers, and the run was stopped after the
+repair that follows the tree (not kept; the RTL keeps one register).
+
+The top has over twice its cells' area free, and at the repair's own price of area for speed the run
+with the queue's region alone ended with 0.9 ns of total negative slack. At a price of 20 % of cell
+area for 1 % of the period, with the ends within reach closed as well, one end remained (-0.7 ps,
+reorder SRAM 3's write data), and the ECO stage, whose hold repair padded 307 ends that already met
+their margin with 114 buffers and routed them, ended at -1.9 ps. The ECO stage now clocks an SRAM
+whose inputs miss setup while its reads have over 50 ps to spare through a smaller clock buffer, as
+a trial (SRAM 3: BUFx12f to BUFx4f, +8.5 ps), and repairs hold only where it misses its margin.

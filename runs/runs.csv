@@ -18,3 +18,9 @@ tile_eco_chained_buffers,ept_tile,final,0.0047,0.0,0.0127,96,0,159070,runs/ept_t
 lane_signoff_pass,ept_lane,sign-off,0.0326,0.0,0.0146,2,0,18496,runs/ept_lane_signoff.rst
 tile_signoff_d25a808_build,ept_tile,sign-off,0.0100,0.0,0.0129,96,0,159070,runs/ept_tile_signoff.rst
 tile_clean_build_085f163,ept_tile,final,-0.0628,-18.71,0.0113,,0,,runs/ept_tile_signoff.rst
+tile_station_regions,ept_tile,ECO,-0.1122,-50.46,0.0106,,,,runs/ept_tile_route.rst
+tile_queue_region,ept_tile,ECO,-0.0141,-0.90,0.0137,,0,,runs/ept_tile_route.rst
+tile_rob_srams_late_clock,ept_tile,ECO,-0.0214,-2.19,0.0129,,,,runs/ept_tile_route.rst
+tile_repair_price_20,ept_tile,ECO,-0.0019,-0.0019,0.0135,,0,,runs/ept_tile_route.rst
+tile_data_lane_copies,ept_tile,repair after the tree,-0.1482,-22.83,0.0042,,,,runs/ept_tile_route.rst
+tile_eco_late_sram_clock,ept_tile,ECO,0.0084,0.0,0.0135,,0,,runs/ept_tile_route.rst
