@@ -268,11 +268,13 @@ check-targets:
 	exit $$status
 
 # sign-off of both levels and the project's checks; a miss listed in signoff/pending leaves it open
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv with both levels' figures)
 PROJECT_CHECKS := equiv check-scan check-xprop flat-timing bank-table check-targets
+SIGNOFF_FLAGS ?=
 signoff: build/ept_lane/final.gds build/ept_tile/final.gds
 	mkdir -p $(CHECKS)
-	signoff run signoff/ept_lane.toml 2>&1 | tee $(CHECKS)/signoff_ept_lane.log; echo $$? > $(CHECKS)/signoff_ept_lane.status
-	signoff run signoff/ept_tile.toml 2>&1 | tee $(CHECKS)/signoff_ept_tile.log; echo $$? > $(CHECKS)/signoff_ept_tile.status
+	signoff run signoff/ept_lane.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_ept_lane.log; echo $$? > $(CHECKS)/signoff_ept_lane.status
+	signoff run signoff/ept_tile.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_ept_tile.log; echo $$? > $(CHECKS)/signoff_ept_tile.status
 	status=0; \
 	for level in $(LEVELS); do \
 	  test "$$(cat $(CHECKS)/signoff_$$level.status)" = 0 || status=1; \
