@@ -585,17 +585,17 @@ edges across a 12 um channel that holds the bank port registers, the bank output
 pair's 2:1 return select. A group measures about 91 by 84 um and is placed at the inner end of its
 arm. The reorder buffer's four SRAMs, also two mirrored pairs of standing macros, fill the outer end
 of the east arm, and its output queue stands in their channels and beside them. With the lanes at
-their outline at freeze the arm has no room left beside group E and these SRAMs, so the lanes'
-result buffers stand at the east side of the centre and in the north arm's east channel, and the
-write scheduler in group E's middle channel. The bag output runs west through the centre to its port
-in two stations. The front end fills the outer part of the west arm, the memory interface that of
-the south arm and the register block that of the north arm. The top's units are placed without
-fences, because fencing them made setup slack worse at the first placement. Regions that other cells
-may share hold only the registers whose places the floorplan decides: the bag output buffer at the
-west edge, the memory link's registers at the south edge and the reorder buffer's output queue
-beside its SRAMs. The bag output's two stations are left to the placer: each has its own registered
-ready, so they may stand apart. None of the arms is a plain channel, and the floorplan check fails
-on any gap between lanes wider than 12 um that holds no top cells.
+their outline at freeze the arm has no room left beside group E and these SRAMs, so in the routed
+top the placer put the lanes' result buffers at the east side of the centre and among group N's
+macros, and the write scheduler in the channel of group E's outer pair. The bag output runs west
+through the centre to its port in two stations. The front end fills the outer part of the west arm,
+the memory interface that of the south arm and the register block that of the north arm. The top's
+units are placed without fences, because fencing them made setup slack worse at the first placement.
+Regions that other cells may share hold only the registers whose places the floorplan decides: the
+bag output buffer at the west edge, the memory link's registers at the south edge and the reorder
+buffer's output queue beside its SRAMs. The bag output's two stations are left to the placer: each
+has its own registered ready, so they may stand apart. None of the arms is a plain channel, and the
+floorplan check fails on any gap between lanes wider than 12 um that holds no top cells.
 
 Pins
 ~~~~
@@ -652,6 +652,12 @@ hops carry the store's fixed latency and are the tile's shortest-margin paths. T
 therefore built so that the stations are clocked at the mean latency of the lanes' port
 registers, as the lane's timing view gives it. The register clock enters beside the main clock
 and serves only the register block.
+
+Each SRAM is clocked from the branch above the leaf buffer of its nearest register, through a
+buffer of the leaf's size, so that it is clocked with the registers around it. The layout's ECO
+stage gives an SRAM whose inputs miss setup, while its outputs have over 50 ps to spare, a smaller
+clock buffer, so that it is clocked a few ps later. In the routed top this took reorder SRAM 3's
+clock buffer from BUFx12f to BUFx4f (write data from -0.7 ps to +7.8 ps).
 
 
 Power grid

@@ -42,4 +42,16 @@ first        +30.6 ps   +14.7 ps   stale    stale     1.61%      fail
 second       +31.8 ps   +15.6 ps   0        pass      1.39%      pass
 third        +32.6 ps   +14.6 ps   0        pass      0.40%      fail
 fourth       +32.6 ps   +14.6 ps   0        pass      0.40%      pass
+fifth        +32.6 ps   +14.6 ps   0        pass      0.40%      pass
 ============ ========== ========== ======== ========= ========== ==========
+
+The fifth run signed off the lane as a clean checkout builds it (commit ``f472432``; its layout and
+views are byte for byte those of the clean build of commit ``085f163``), with the RTL whose bag
+output stations each have their own ready::
+
+    SIGNOFF PASS ept_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    setup_slack_ns=0.032622 hold_slack_ns=0.014619 ir_drop_pct=0.404 power_mw=76.622 synth_cells=70536
+
+The lock check was not applicable in that run only because the checkout stood outside the project
+folder; ``signoff lock`` in the project passes. The fourth run's layout, built on an ECO that had
+read sign-off's extraction of an earlier run, gave the same figures.

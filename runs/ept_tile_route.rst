@@ -147,3 +147,9 @@ reorder SRAM 3's write data), and the ECO stage, whose hold repair padded 307 en
 their margin with 114 buffers and routed them, ended at -1.9 ps. The ECO stage now clocks an SRAM
 whose inputs miss setup while its reads have over 50 ps to spare through a smaller clock buffer, as
 a trial (SRAM 3: BUFx12f to BUFx4f, +8.5 ps), and repairs hold only where it misses its margin.
+
+A clean clone of commit ``c9f3da8`` (``make signoff``) rebuilt both levels with the same results:
+the lane byte for byte, and the top at -0.7 ps after the repair on extracted wires and +8.4 ps
+setup, +13.5 ps hold after the ECO stage, with 0 router violations, 0 antenna violations, 360
+tracks over the held-back capacity at global route and no edge short of tracks, and 159,974 um2 of
+design area. ``runs/ept_tile_layout.png`` is that layout.
