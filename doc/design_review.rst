@@ -3,8 +3,9 @@ Kaleidoscope-EPT design review
 
 The architecture was reviewed against the requirements before design work began. Each finding below
 was shown with a concrete failing case, and the architecture was fixed. Rows R1 to R19 come from
-that review, rows S1 to S3 from a second review of the revised interface and row M1 from the
-protocol model check (*Kaleidoscope-EPT specification*, section Protocol model check). Bench runs
+that review, rows S1 to S3 from a second review of the revised interface, row M1 from the
+protocol model check (*Kaleidoscope-EPT specification*, section Protocol model check) and row L1
+from the routed top's timing. Bench runs
 are named by their plusargs and belong to the top-level testbench. ``make model`` runs the
 protocol models. A cover that does not exist yet is marked not yet run.
 
@@ -185,7 +186,8 @@ protocol models. A cover that does not exist yet is marked not yet run.
        the lanes' result path fails the same way.
      - serious
      - A two-entry output buffer driven by the unregistered ``bag_ready``, with a registered ready
-       back to the queue. Credits in place of a ready on ``res_*`` and ``lkp_*``.
+       back to the stage before it (row L1). Credits in place of a ready on ``res_*`` and
+       ``lkp_*``.
      - ``test=stalls`` with ``+ready=random +req=random``, and the reorder buffer model of
        ``make model``
    * - M1
@@ -199,3 +201,14 @@ protocol models. A cover that does not exist yet is marked not yet run.
        ``+mem=late``, whose controller runs on for 40 cycles of each mid-traffic main reset with
        credits owed, the memory model's check that it falls silent within 96 cycles, and the
        memory link model of ``make model``
+   * - L1
+     - The output queue, both stations and the port buffer moved on one registered ready from the
+       port buffer at the west edge, which had to reach the queue at the east end in the same
+       cycle. The placer kept all four stages together near the centre, 230 um from the reorder
+       SRAMs, and a top built from a clean checkout missed setup by 62.8 ps.
+     - serious
+     - Each station is a two-entry stage like the port buffer, whose registered ready goes back
+       one stage only, and the output queue stands in a region beside the reorder SRAMs.
+     - ``test=stalls`` with ``+ready=random +req=random``, the reorder buffer model of
+       ``make model`` (a station that moves without the next one's ready fails it), and the
+       routed top's runs in ``runs/ept_tile_route.rst``
