@@ -12,10 +12,6 @@ source flow/$level/eco.tcl
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build/13_eco_drc.rpt -verbose 1
-# a level's ECO may repair again once its changes are routed and extracted
-if {[llength [info procs eco_after_route]] > 0} {
-  eco_after_route
-}
 check_antennas -report_file $build/13_eco_antenna.rpt
 
 filler_placement $filler_cells

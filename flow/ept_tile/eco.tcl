@@ -99,77 +99,11 @@ foreach sram [instances_of fakeram_256x128] {
   }
 }
 
-# Sign-off bounds the slew at every clock pin (60 ps at TT). The output queue's registers stand in
-# the reorder SRAMs' narrow channels, so a clock leaf there spreads its sinks over 80 um of thin
-# wire: one reached 73.4 ps at SS (69.8 ps at TT). A leaf whose sinks see more than
-# clock_sink_slew at SS is split: a copy of its buffer, fed from the same branch, takes the half
-# of its sinks farthest from it and stands at their centre, so both halves keep their latency.
-proc leaf_sink_slew {net} {
-  set worst 0.0
-  foreach sink [get_pins -of_objects $net -filter "direction==input"] {
-    set worst [expr {max($worst, [get_property $sink slew_max])}]
-  }
-  return $worst
-}
-
-proc split_leaf {net_name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $net_name]
-  set leaf [[$net getFirstOutput] getInst]
-  lassign [[$leaf findITerm Y] getAvgXY] found drive_x drive_y
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list [expr {abs($x - $drive_x) + abs($y - $drive_y)}] $iterm $x $y]
-  }
-  set sinks [lsort -real -index 0 $sinks]
-  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-  set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_split"]
-  set copy_net [odb::dbNet_create $block "${net_name}_split"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    lassign $sink distance iterm x y
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  puts "eco: $net_name split, [llength $far] of [llength $sinks] sinks to [$copy getName]"
-}
-
-set ::leaves_split 0
-foreach net [get_nets clknet_leaf_*] {
-  set slew [leaf_sink_slew $net]
-  if {$slew > $clock_sink_slew} {
-    puts "eco: [get_full_name $net] reaches its sinks at [format %.1f $slew] ps"
-    split_leaf [get_full_name $net]
-    incr ::leaves_split
-  }
-}
-
-# A split leaf's sinks change their clock arrival, which only the routed and extracted leaf shows:
-# before routing, the new leaf nets have no wires. Hold and setup are then repaired on the routed
-# changes, in rounds that route and extract again and are taken back if worse.
-proc eco_after_route {} {
-  if {$::leaves_split > 0} {
-    repair_on_wires $::setup_margin $::hold_margin $::build/13_eco_drc.rpt
-  }
-}
-
 # the ends that sign-off's extraction leaves short of setup or hold, with the flow's margins;
 # cells already placed stay where they are, so only the new and resized cells move
 repair_setup_in_place $setup_margin
 # hold is repaired only where it misses its margin: padding ends that already meet it added 114
 # buffers, whose routes cost setup slack
-if {$::leaves_split == 0 && [sta::worst_slack -min] < $hold_margin} {
+if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }

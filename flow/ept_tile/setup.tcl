@@ -37,10 +37,6 @@ set placement_density 0.70
 # depth of the regions that keep port registers beside their pins
 set port_reach 20.0
 
-# the slowest clock edge at a sink of a leaf, at SS, that the ECO stage leaves (sign-off's bound is
-# 60 ps at TT, which read 0.95 of SS on the top's worst leaf)
-set clock_sink_slew 55.0
-
 # repair after the tree: a margin on setup and hold for extraction, and for hold in flat timing
 set setup_margin 10
 set hold_margin 10
