@@ -1062,7 +1062,8 @@ notices, which only the testbench exercises.
 Status
 ------
 
-Both levels are routed to GDS by the committed flow. The lane is signed off, the top passed the
-sign-off checks that ran on a layout built with an earlier ECO stage, and a clean build of the
-top misses setup on the reorder buffer's paths. The run records and the README give the figures
-and what is open. Paths that touch an SRAM rest on its typical-only view and are estimates.
+Both levels are routed to GDS by the committed flow, from a clean checkout. The lane is signed off.
+The top meets setup and hold at sign-off and passes every check but two, clock-pin slew at the
+output queue's registers and sign-off's end-of-line rule check at the lanes' pins, which stand open.
+The run records and the README give the figures and what is open. Paths that touch an SRAM rest on
+its typical-only view and are estimates.

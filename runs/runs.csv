@@ -26,3 +26,4 @@ tile_data_lane_copies,ept_tile,repair after the tree,-0.1482,-22.83,0.0042,,,,ru
 tile_eco_late_sram_clock,ept_tile,ECO,0.0084,0.0,0.0135,,0,,runs/ept_tile_route.rst
 lane_signoff_clean_build,ept_lane,sign-off,0.0326,0.0,0.0146,,0,,runs/ept_lane_signoff.rst
 tile_clean_build_f472432,ept_tile,final,0.0084,0.0,0.0135,360,0,159974,runs/ept_tile_route.rst
+tile_signoff_clean_c9f3da8,ept_tile,sign-off,0.0067,0.0,0.0124,360,0,159974,runs/ept_tile_signoff.rst
