@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# the lane's outline at RTL freeze: 189.000 by 152.280 um, 64% utilization (cells and macros over the core)
+[[goal]]
+figure = "die_area_um2"
+min = 28780
+max = 28781
