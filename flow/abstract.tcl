@@ -21,5 +21,9 @@ if {$corner eq "SS"} {
   # The used layers are closed, except within 3 um of the edge, where the real shapes stay so
   # that the top's router can reach the pins. Grown shapes merged with the pins and left ten
   # shorts at the top's pins, so the shapes keep their drawn size.
-  write_block_abstract $build/$level.lef
+  write_block_abstract $build/$level.drawn.lef
+
+  # The block's own wire at each pin joins the pin, since a rule checker reads obstruction over a
+  # pin as foreign metal in the keep-out of the pin's end.
+  puts [exec python3 scripts/abstract_pins.py $build/$level.drawn.lef $build/$level.lef]
 }

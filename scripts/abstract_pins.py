@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Give each signal pin of a block abstract the block's own metal that joins it at the edge.
+
+The abstract draws a pin as a short stub at the outline and the block's wire behind it, which is
+the same net, as obstruction. A rule checker that knows no net for an obstruction then reads the
+stub's inner end as a line end with foreign metal in its keep-out. Each obstruction rectangle on
+the pin's layer that overlaps or abuts the pin, directly or through another such rectangle, and
+lies wholly within the edge band, moves from the obstruction into the pin.
+"""
+
+import argparse
+import re
+import sys
+
+
+def overlaps(first, second):
+    return (first[0] <= second[2] and second[0] <= first[2]
+            and first[1] <= second[3] and second[1] <= first[3])
+
+
+def inside_band(rect, width, height, band):
+    return (rect[0] < band or rect[1] < band
+            or rect[2] > width - band or rect[3] > height - band) and \
+        (rect[2] - rect[0] < band and rect[3] - rect[1] < band)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--band", type=float, default=3.0, help="edge detail in um")
+    args = parser.parse_args()
+
+    lines = open(args.source).read().splitlines()
+
+    size = next(re.match(r"\s*SIZE (\S+) BY (\S+) ;", line) for line in lines
+                if re.match(r"\s*SIZE ", line))
+    if size is None:
+        sys.exit("abstract_pins: no SIZE line")
+    width = float(size.group(1))
+    height = float(size.group(2))
+
+    # obstruction rectangles by layer, with their line numbers
+    obstruction_start = next((n for n, line in enumerate(lines) if line.strip() == "OBS"), None)
+    if obstruction_start is None:
+        sys.exit("abstract_pins: no OBS section")
+    obstruction = {}
+    layer = None
+    for number in range(obstruction_start + 1, len(lines)):
+        words = lines[number].split()
+        if words and words[0] == "END":
+            break
+        if words and words[0] == "LAYER":
+            layer = words[1]
+        elif words and words[0] == "RECT":
+            rect = tuple(float(value) for value in words[1:5])
+            obstruction.setdefault(layer, []).append((rect, number))
+        elif words:
+            sys.exit(f"abstract_pins: line {number + 1} not read: {lines[number]}")
+
+    # signal pins: the last RECT of each PORT layer is where the moved shapes go
+    moved = set()
+    insert_after = {}
+    pin = None
+    use = None
+    layer = None
+    pins_seen = 0
+    pins_grown = 0
+    for number in range(obstruction_start):
+        words = lines[number].split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+            use = None
+            grown = False
+        elif words[:1] == ["USE"]:
+            use = words[1]
+        elif words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and pin and use == "SIGNAL":
+            rect = tuple(float(value) for value in words[1:5])
+            found = [rect]
+            queue = [rect]
+            while queue:
+                current = queue.pop()
+                for other, other_number in obstruction.get(layer, []):
+                    if other_number in moved or not overlaps(current, other):
+                        continue
+                    if not inside_band(other, width, height, args.band):
+                        continue
+                    moved.add(other_number)
+                    found.append(other)
+                    queue.append(other)
+            if len(found) > 1:
+                indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
+                insert_after.setdefault(number, []).extend(
+                    f"{indent}RECT  {' '.join(f'{value:g}' for value in shape)} ;"
+                    for shape in found[1:])
+                grown = True
+        elif words[:2] == ["END", pin] and pin:
+            pins_seen += use == "SIGNAL"
+            pins_grown += use == "SIGNAL" and grown
+            pin = None
+
+    output = []
+    for number, line in enumerate(lines):
+        if number in moved:
+            continue
+        output.append(line)
+        output.extend(insert_after.get(number, []))
+    with open(args.target, "w") as handle:
+        handle.write("\n".join(output) + "\n")
+    print(f"abstract_pins: {pins_grown} of {pins_seen} signal pins took {len(moved)} "
+          f"obstruction rectangles")
+
+
+if __name__ == "__main__":
+    main()
