@@ -11,5 +11,6 @@ report_clock_latency -clock clk
 report_clock_skew -clock clk
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_clock_pin_slew 10
 
 save_stage 7_clock

@@ -221,3 +221,41 @@ proc centre_clock_buffers {pitch offset} {
   }
   puts "clock: $moved buffers centred on their supply straps"
 }
+
+# worst clock-pin slews and the leaves that drive them, with each leaf's buffer, span and wire
+proc report_clock_pin_slew {count} {
+  set rows {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lappend rows [list $slew [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+  puts [format "clock pins: worst slew %.1f ps of %d" [lindex $rows 0 0] [llength $rows]]
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach row $rows {
+    lassign $row slew pin leaf
+    if {[llength $leaves] >= $count} {
+      break
+    }
+    if {[lsearch -exact $leaves $leaf] >= 0} {
+      continue
+    }
+    lappend leaves $leaf
+    set net [$block findNet $leaf]
+    set driver [[$net getFirstOutput] getInst]
+    set xs {}
+    set ys {}
+    foreach sink [$net getITerms] {
+      lassign [[$sink getInst] getLocation] x y
+      lappend xs [ord::dbu_to_microns $x]
+      lappend ys [ord::dbu_to_microns $y]
+    }
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : [ord::dbu_to_microns [$wire getLength]]}]
+    puts [format "  %-24s %5.1f ps  %-22s %3d pins over %5.1f by %5.1f um, wire %5.1f um" $leaf $slew \
+      [[$driver getMaster] getName] [expr {[llength $xs] - 1}] \
+      [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+      [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] $length]
+  }
+}

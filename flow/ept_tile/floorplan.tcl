@@ -87,12 +87,15 @@ place_pairs [sram_instances {u_rob.*}] [expr {$width - $group_width - $site_widt
 # port registers beside their pins: the bag output buffer on the west edge of the horizontal arm,
 # the memory link's registers on the south edge of the vertical arm. Without these regions the
 # placer left them 250 to 300 um from their pins, where the port budgets leave about 100 um.
-proc guide_instances {name patterns left bottom right top} {
+proc guide_instances {name patterns boxes} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+      [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+  }
   set members 0
   foreach inst [$block getInsts] {
     if {[matches_any [plain_name $inst] $patterns]} {
@@ -100,22 +103,28 @@ proc guide_instances {name patterns left bottom right top} {
       incr members
     }
   }
-  puts "region $name: $members instances in ($left $bottom) ($right $top)"
+  puts "region $name: $members instances in $boxes"
 }
 
 guide_instances bag_port {{^u_rob\.u_output_buffer\.}} \
-  0 [expr {$south_end + 10}] $port_reach [expr {$north_start - 10}]
+  [list [list 0 [expr {$south_end + 10}] $port_reach [expr {$north_start - 10}]]]
 guide_instances memory_port {{^u_store\.u_mem_if\.(mem_req_|mem_link_ready|response_|credit_pulse)}} \
-  [expr {$west_end + 10}] 0 [expr {$east_start - 10}] $port_reach
+  [list [list [expr {$west_end + 10}] 0 [expr {$east_start - 10}] $port_reach]]
 
 # The output queue stays beside the reorder buffer's SRAMs, which it reads. Left free, the placer
-# drew it to the centre with the stations, and its capture from the SRAMs ran 230 um. The two
-# stations stay free: each is a two-entry stage with its own registered ready, so the placer may
-# spread them along the arm. Regions for them at fixed places (the centre's east side and the west
-# arm's inner end) left the queue's ready 150 um from the queue and missed setup by 112 ps.
+# drew it to the centre with the stations, and its capture from the SRAMs ran 230 um. It takes the
+# strips north and south of the SRAMs: in a region over them the placer filled the 12 um channels
+# with it, and the clock leaves there ran 60 um from the channel's mouth. The two stations stay
+# free: each is a two-entry stage with its own registered ready, so the placer may spread them
+# along the arm. Regions for them at fixed places (the centre's east side and the west arm's inner
+# end) left the queue's ready 150 um from the queue and missed setup by 112 ps.
 set rob_left [expr {$width - $group_width - $site_width}]
-guide_instances rob_queue {{^u_rob\.u_queue\.}} [expr {$rob_left - 5}] [expr {$south_end + 5}] \
-  $width [expr {$north_start - 5}]
+set rob_box [[lindex [sram_instances {u_rob.*}] 0] getBBox]
+set rob_bottom [ord::dbu_to_microns [$rob_box yMin]]
+set rob_top [ord::dbu_to_microns [$rob_box yMax]]
+guide_instances rob_queue {{^u_rob\.u_queue\.}} [list \
+  [list [expr {$rob_left - 5}] [expr {$south_end + 5}] $width $rob_bottom] \
+  [list [expr {$rob_left - 5}] $rob_top $width [expr {$north_start - 5}]]]
 
 # the chip network's M7 bands, as routing blockages across the whole tile
 set band_layer [[ord::get_db_tech] findLayer M7]
