@@ -100,7 +100,7 @@ FLOORPLAN_INPUTS_ept_tile := build/ept_lane/ept_lane.lef build/ept_lane/ept_lane
 build/ept_lane/abstract.sdc: constraints/ept_lane.func.sdc
 	grep -v set_driving_cell $< > $@
 
-build/ept_lane/ept_lane_%.lib: build/ept_lane/final.odb build/ept_lane/abstract.sdc flow/abstract.tcl scripts/abstract_pins.py
+build/ept_lane/ept_lane_%.lib: build/ept_lane/final.odb build/ept_lane/abstract.sdc flow/abstract.tcl scripts/abstract_shapes.py
 	FLOW_CORNER=$* $(call layout,ept_lane,abstract_$*,flow/abstract.tcl)
 
 build/ept_lane/ept_lane.lef: build/ept_lane/ept_lane_SS.lib
@@ -109,27 +109,29 @@ build/ept_lane/ept_lane.lef: build/ept_lane/ept_lane_SS.lib
 build/ept_tile/abstract.sdc: constraints/ept_tile.func.sdc
 	grep -v set_driving_cell $< > $@
 
-build/ept_tile/ept_tile_%.lib: build/ept_tile/final.odb build/ept_tile/abstract.sdc flow/abstract.tcl scripts/abstract_pins.py
+build/ept_tile/ept_tile_%.lib: build/ept_tile/final.odb build/ept_tile/abstract.sdc flow/abstract.tcl scripts/abstract_shapes.py
 	FLOW_CORNER=$* $(call layout,ept_tile,abstract_$*,flow/abstract.tcl)
 
 build/ept_tile/ept_tile.lef: build/ept_tile/ept_tile_SS.lib
 
-# hand-off views of both levels: GDS, abstract and timing views, routed netlists, parasitics,
-# constraints and the per-bank table of the row-store read
+# hand-off views of both levels: GDS, abstract and timing views, synthesized and routed netlists,
+# parasitics, constraints, and the tables of the row-store read and of the lane's port budgets.
+# The kit has one set of extraction rules, so each corner's parasitics file holds the same extraction.
 HANDOFF := build/handoff
 .PHONY: handoff
 handoff: lane-route tile-final build/ept_tile/ept_tile.lef build/ept_tile/ept_tile_TT.lib build/ept_tile/ept_tile_FF.lib \
-         check-views bank-table
+         check-views bank-table budget-table
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
 	  cp build/$$level/$$level.lef build/$$level/$${level}_SS.lib build/$$level/$${level}_TT.lib \
 	     build/$$level/$${level}_FF.lib $(HANDOFF)/; \
 	  cp $(CHECKS)/views/$$level.v $(HANDOFF)/$$level.v; \
-	  cp $(CHECKS)/views/$$level.spef $(HANDOFF)/$$level.spef; \
+	  cp build/$$level/synth.v $(HANDOFF)/$$level.synth.v; \
+	  for corner in SS TT FF; do cp $(CHECKS)/views/$$level.spef $(HANDOFF)/$${level}_$$corner.spef; done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
 	done
-	cp $(CHECKS)/bank_table.csv $(HANDOFF)/
+	cp $(CHECKS)/bank_table.csv $(CHECKS)/budget_table.csv $(HANDOFF)/
 	ls $(HANDOFF)
 
 # global route of the placed top, with its congestion map
@@ -156,7 +158,9 @@ bench:
 	mkdir -p build/bench
 	for run in $(BENCH_RUNS); do \
 	  $(call simulate,ept_tile_tb,$(BENCH_SOURCES) $${run//:/ } +period_ns=0.667) > build/bench/$$run.log 2>&1; \
-	  tail -1 build/bench/$$run.log | grep -q "^BENCH PASS" && echo "pass  $$run" || { echo "FAIL  $$run"; exit 1; }; \
+	  status=$$?; \
+	  test $$status = 0 && tail -1 build/bench/$$run.log | grep -q "^BENCH PASS" && echo "pass  $$run" \
+	    || { echo "FAIL  $$run (exit $$status)"; exit 1; }; \
 	done
 
 # floorplan and scan targets of the placed levels
@@ -255,6 +259,14 @@ flat-timing: flat-sessions
 bank-table: flat-sessions
 	python3 scripts/timing_report.py banks --results $(CHECKS)/flat --sessions func_ss func_ff --table $(CHECKS)/bank_table.csv
 
+# the lane's port budgets against flat timing: every port group of every lane, both modes, SS and FF
+.PHONY: budget-table check-budgets-bad
+BUDGET_RUN ?= $(shell commit=$$(git rev-parse --short HEAD 2>/dev/null) && \
+  { git diff --quiet HEAD 2>/dev/null && echo $$commit || echo $$commit-dirty; })
+budget-table: flat-sessions
+	python3 scripts/timing_report.py budgets --results $(CHECKS)/flat --sessions $(FLAT_SESSIONS) \
+	  --run "$(BUDGET_RUN)" --table $(CHECKS)/budget_table.csv
+
 # targets that sign-off does not measure, on the latest stage of each level
 check-targets:
 	$(call latest_stage,ept_lane); lane=build/ept_lane/$$stage.def; \
@@ -269,7 +281,7 @@ check-targets:
 
 # sign-off of both levels and the project's checks; a miss listed in signoff/pending leaves it open
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv with both levels' figures)
-PROJECT_CHECKS := equiv check-scan check-xprop flat-timing bank-table check-targets
+PROJECT_CHECKS := equiv check-scan check-xprop flat-timing bank-table budget-table check-targets
 SIGNOFF_FLAGS ?=
 signoff: build/ept_lane/final.gds build/ept_tile/final.gds
 	mkdir -p $(CHECKS)
@@ -315,12 +327,22 @@ check-flat-bad: check-views
 	! python3 scripts/timing_report.py flat --results $(CHECKS)/bad/flat --sessions func_ss
 	! python3 scripts/timing_report.py banks --results $(CHECKS)/bad/flat --sessions func_ss --table $(CHECKS)/bad/flat/bank_table.csv
 
+# a lane port group that no path reaches must fail the budgets table
+check-budgets-bad: check-views
+	mkdir -p $(CHECKS)/bad/budgets
+	FLAT_MODE=func FLAT_CORNER=ss FLAT_VIEWS=$(CHECKS)/views FLAT_THREADS=$(CHECK_THREADS) \
+	FLAT_SDC=tests/cases/budgets_bad/ept_tile.func.sdc FLAT_RESULT=$(CHECKS)/bad/budgets/func_ss.txt \
+	  $(call check_layout,$(CHECKS)/bad/budgets/func_ss.log,scripts/flat_timing.tcl)
+	! python3 scripts/timing_report.py budgets --results $(CHECKS)/bad/budgets --sessions func_ss --run "the bad case" \
+	  --table $(CHECKS)/bad/budgets/budget_table.csv | tee $(CHECKS)/bad/budgets/budgets.log
+	grep -q "wgt_ input in func_ss: no timed setup path" $(CHECKS)/bad/budgets/budgets.log
+
 check-targets-bad:
 	! $(OPENROAD) -python -no_splash -exit scripts/check_targets.py --tile-def tests/cases/targets_bad/ept_tile.def \
 	  --tile-report tests/cases/targets_bad/ept_tile.report.json --lane-report tests/cases/targets_bad/ept_lane.report.json \
 	  --sdc tests/cases/targets_bad/ept_tile.sdc
 
-check-bad: check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-targets-bad
+check-bad: check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-budgets-bad check-targets-bad
 
 # continuous integration: the function checks, the flow at full size through detailed routing, and
 # the checks that hold the placed and routed levels to their targets

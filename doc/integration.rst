@@ -2,151 +2,692 @@ Kaleidoscope-EPT integration
 ============================
 
 Kaleidoscope-EPT is placed 32 times on the chip, once for each pseudo-channel of the HBM3 stack.
-Each tile is a hard block with a rectangular outline. The chip connects the tile's ports to the
-sequencer, the MLP engine, the HBM controller's port for its pseudo-channel and the register
-initiator, supplies it from micro-bumps, and routes its network over the tile on the M7 tracks that
-the tile leaves free. The outline is 488.376 by 413.640 um, as *Kaleidoscope-EPT
-specification*, section Regions, derives it.
+Each tile is a hard block with a rectangular outline of 488.376 by 413.640 um (aspect ratio 1.18),
+as *Kaleidoscope-EPT specification*, section Regions, derives it. Inside it, four copies of the
+hardened lane ``ept_lane`` sit at the corners and the top's own logic and SRAMs fill the arms and
+the centre between them. The chip connects the tile's ports to the sequencer, the MLP engine, the
+HBM controller's port for its pseudo-channel and the register initiator, supplies it from
+micro-bumps, and routes its network over the tile on the M7 tracks that the tile leaves free.
+
+The design is not signed off. Its open items, and the checks that passed, are listed in the README
+and in *Top sign-off*, section Clean build. Unless a table names another run, every figure in this
+document comes from that run, in which a clean clone of commit ``c9f3da8`` built both levels to
+GDS and ran ``make signoff SIGNOFF_FLAGS=--record``. The figures of both levels' sign-off stand in
+``runs/signoff.csv``. Figures that rest on the SRAMs' typical-only model or on their stated power
+are marked as estimates.
 
 
-Ports by edge
--------------
+Outline and pins
+----------------
+
+The tile's ports lie on three edges, each within the arm that faces its neighbour. The
+horizontal arm spans y = 152.280 to 261.360 um of the west edge and the vertical arm x = 189.000
+to 299.376 um of the north and south edges. The positions below are the pin centres in the tile's
+abstract.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 42 44
+   :widths: 12 34 10 14 30
 
    * - Edge
      - Ports
+     - Layer
+     - Position (um)
      - Neighbour
    * - west
-     - ``req_*``, ``bag_*``, ``clk_reg``, ``rst_n``, ``rst_reg_n`` on M4 within the horizontal
-       arm, ``clk`` at the arm's middle
-     - sequencer and MLP engine, adjacent
+     - ``bag_*`` (259 pins)
+     - M4
+     - y 158.03 to 251.72
+     - MLP engine, adjacent
+   * - west
+     - ``req_*`` (130 pins)
+     - M4
+     - y 238.96 to 261.13
+     - sequencer, adjacent
+   * - west
+     - ``clk``
+     - M4
+     - y 207.76
+     - chip clock tree
+   * - west
+     - ``clk_reg``, ``rst_reg_n``
+     - M4
+     - y 261.32, 261.23
+     - register initiator's clock and reset
+   * - west
+     - ``rst_n``
+     - M4
+     - y 168.78
+     - chip reset
    * - south
-     - ``mem_*`` on M5 within the vertical arm
+     - ``mem_*`` (182 pins)
+     - M5
+     - x 193.64 to 288.49
      - HBM controller's port for the pseudo-channel, across the die
    * - north
-     - ``reg_*``, ``scan_*`` on M5 within the vertical arm
-     - register initiator and scan access
+     - ``reg_*`` (83 pins)
+     - M5
+     - x 192.59 to 202.19
+     - register initiator
+   * - north
+     - ``scan_*`` (75 pins)
+     - M5
+     - x 189.04 to 299.34
+     - scan access
    * - east
      - none
      -
+     -
+     -
 
-The ports, their widths and their protocols are specified in *Kaleidoscope-EPT interface*. The
-external delay that the tile leaves to the chip on each interface, the drive and the load are
-given in *Kaleidoscope-EPT specification*, section Targets. The budgets count from the mean clock
-arrival at the tile's port registers. Every output is driven from a flop. ``bag_ready`` is the
-one input that is used unregistered inside the tile, so the MLP engine's side of it must fit the
-same external delay as the other bag ports.
+Each signal pin is 0.024 um wide and reaches 0.084 um in from the outline. The ports, their widths and
+their protocols are specified in *Kaleidoscope-EPT interface*, section Tile ports. The external
+delay that the tile leaves to the chip on each interface, the drive and the load are given in
+*Kaleidoscope-EPT specification*, section Targets. The budgets count from the mean clock arrival
+at the tile's registers (`Clocks`_). Every output is driven from a flop. ``bag_ready`` is the one
+input that is used unregistered inside the tile, so the MLP engine's side of it must fit the same
+external delay as the other bag ports.
+
+
+Layers and reserved M7 bands
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 38 38
+
+   * - Layer
+     - Direction
+     - Lane
+     - Top
+   * - M1, M2
+     -
+     - supply rails, signals on M2
+     - supply rails, signals on M2
+   * - M3
+     - vertical
+     - signals
+     - signals
+   * - M4
+     - horizontal
+     - signals, signal pins on the inner vertical edge
+     - signals, west-edge pins
+   * - M5
+     - vertical
+     - signals, supply straps every 2.7 um, signal pins on the inner horizontal edge
+     - signals, supply straps every 5.4 um in the arms, north and south pins
+   * - M6
+     - horizontal
+     - signals, supply straps every 5.4 um, which are the lane's supply pins
+     - signals and supply straps in the arms
+   * - M7
+     - vertical
+     - none
+     - signals and supply straps outside the reserved bands, over the whole tile
+   * - M8
+     - horizontal
+     - none
+     - supply straps
+   * - M9
+     - vertical
+     - none
+     - supply straps, which are the tile's supply pins
+
+Over the lanes the top has only M7, so east-west signals cross the tile in the horizontal arm.
+
+One third of the M7 tracks over the whole tile belongs to the chip's network. The tile reserves
+them as 40 bands, each 4.096 um (64 tracks) wide, on a pitch of 12.288 um (192 tracks), the first
+starting at the tile's west edge and every band running over the full height. That is 2,560 of
+the 7,631 M7 tracks (33.5%). The bands are measured from the tile's own west edge, so the chip
+places each tile with that edge on its network's band pitch, and a mirrored placement moves the
+bands with the edge. The layout keeps the bands clear, and ``make check-targets`` found no signal
+wire or via of the 113,305 routed nets, and no supply strap or via, in any band.
+
+The tile's abstract shows the bands. It closes M7, like every layer that the tile uses, over the
+whole tile outside its 3 um edge band, and then opens the bands in that obstruction
+(``scripts/abstract_shapes.py --open-bands``), so a router that reads only the abstract finds
+every band free over the full height of the tile.
 
 
 Clocks
 ------
 
-``clk`` is the pseudo-channel's beat clock, which the HBM controller's port and the tile share. It
-enters at the middle of the west edge. ``clk_reg`` is asynchronous to it and enters beside it. In
-the shift mode both ports carry the shift clock and ``scan_en`` is high. The periods are given in
-*Kaleidoscope-EPT specification*, section Targets. The tile's clock insertion delay is in its
-timing views, which ``make handoff`` writes.
+``clk`` is the pseudo-channel's beat clock, which the HBM controller's port and the tile share
+(667 ps). It enters at the middle of the west edge. ``clk_reg`` (4.0 ns) is asynchronous to it,
+enters beside the horizontal arm's north end and serves only the register block. In the shift
+mode both ports carry the 10 ns shift clock and ``scan_en`` is high. The design has no clock
+gates and no generated clocks.
+
+The port budgets of both levels count from the mean clock arrival at the registers, so each
+level's tree is built to bring its port registers close to that mean. The lane's ``clk`` pin lies
+on its inner horizontal edge, 37.98 um from the inner corner. The top's tree drives the four
+lanes' clock pins so that the crossbar's stations are clocked at the mean latency of the lanes'
+port registers, as the lane's timing view gives it, because the lane-to-station paths have the
+smallest margins of the tile.
+
+.. list-table:: Clock arrival at the registers
+   :header-rows: 1
+   :widths: 12 10 26 12 40
+
+   * - Level
+     - Clock
+     - Mean arrival at SS, TT, FF
+     - Port registers
+     - Largest distance of a port register from the mean at SS, TT, FF
+   * - lane
+     - ``clk``
+     - 192.0, 154.4, 135.3 ps
+     - 396
+     - 6.1, 6.8, 7.8 ps
+   * - top
+     - ``clk``
+     - 338.5, 266.6, 229.2 ps
+     - 776
+     - 15.5, 15.2, 15.3 ps
+   * - top
+     - ``clk_reg``
+     - 191.5, 153.2, 133.5 ps
+     - 90
+     - 4.4, 5.5, 5.9 ps
+
+Each arrival is counted from the level's own clock pin. Sign-off bounds the distance from the mean
+at 5% of the period, 33.4 ps for ``clk`` and 200 ps for ``clk_reg``. The timing views of each
+corner carry the insertion delay in their port arcs, so the chip times the tile's ports against
+its own clock at the ``clk`` pin.
 
 The scan chains are assigned to ``scan_in`` and ``scan_out`` as *Kaleidoscope-EPT interface*,
-table Scan chains, gives. No chain crosses between ``clk`` and ``clk_reg``, and every flop of a
-chain inverts the bit that it shifts.
+table Scan chains, gives. No chain crosses between ``clk`` and ``clk_reg``, and every scan flop of
+a chain inverts the bit that it shifts.
 
 
 Resets and start-up
 -------------------
 
-``rst_n`` resets the tile's main domain. The sequencer, the MLP engine and the HBM controller's port
-for the pseudo-channel are reset with the same signal, but each side leaves reset at its own time.
-``rst_reg_n`` resets the tile's register port and the register initiator together. Both
-resets are asserted asynchronously and released through synchronizers inside the tile. The chip
-must hold each reset low for at least its minimum length (*Kaleidoscope-EPT interface*, section
-Minimum lengths).
+``rst_n`` resets the tile's main domain, the lanes included. The sequencer, the MLP engine and the
+HBM controller's port for the pseudo-channel are reset with the same signal, but each side leaves
+reset at its own time. ``rst_reg_n`` resets the tile's register port and the register initiator
+together. Both resets are asserted asynchronously and released through three-flop synchronizers
+inside the tile, and the lanes take the synchronized main reset as a synchronous input. After
+``rst_n`` rises, ``req_ready`` and ``mem_link_ready`` rise at exactly the fourth rising edge of
+``clk``, counting the first edge that samples ``rst_n`` high.
 
-The memory link starts without any ordering between the tile and the controller:
+The chip must hold each reset low for at least its minimum length, which
+*Kaleidoscope-EPT interface*, section Minimum lengths, derives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 64 ns, and at least 96 ``clk`` cycles and 16 ``clk_reg`` cycles
+   * - ``rst_reg_n``
+     - 16 ``clk_reg`` cycles (64 ns)
+
+The memory link needs no order between the tile's reset and the controller's. It starts as
+follows:
 
 1. While ``rst_n`` is active the tile holds ``mem_link_ready`` low and ignores credit pulses and
    returned beats.
 2. When the tile leaves reset it raises ``mem_link_ready`` with a credit count of zero.
 3. The controller, once it has left reset and sees ``mem_link_ready`` high, grants its initial
-   credits on ``mem_req_credit``.
+   credits on ``mem_req_credit``, at most 63 in all.
 4. The tile sends requests against its credits, and the controller returns one credit for each
    request that it accepts.
 
-At a main reset the controller must stop returning beats and credit pulses before the tile leaves
-reset, within the bound in *Kaleidoscope-EPT interface*, section Start-up. A pulse that arrives
-later is counted as a new credit.
+After ``rst_n`` falls, the controller may go on returning beats and owed credit pulses only for
+less than the minimum length of the main reset in ``clk`` cycles, less the latency of the wires
+between it and the tile, and must then be silent until it grants credits again
+(*Kaleidoscope-EPT interface*, section Start-up). A pulse that arrives after the tile has left
+reset is counted as a new credit.
 
 After a main reset the tier maps are cleared to not valid, so software must write them again
 before the tile produces useful bags. Hot rows and matrices are kept through a reset but are not
 defined after power-up.
 
 
-Reserved M7 bands
------------------
+Supply and IR drop
+------------------
 
-One third of the M7 tracks over the whole tile belongs to the chip's network, in the bands that
-*Kaleidoscope-EPT specification*, section Layers, defines. The tile keeps the bands free of any
-shape over its full height, and its abstract leaves them free of M7 obstruction. The bands are
-measured from the tile's own west edge, so the chip places each tile with that edge on its
-network's band pitch, and a mirrored placement moves the bands with the edge.
+The tile's supply pins are its vertical M9 straps, 1.6 um wide, with VDD and VSS 3.4 um apart and
+one pair every 10 um. Horizontal M8 straps of the same size lie under them, and vertical M7 straps
+between the reserved bands cross the lanes' M6 supply pins wherever they meet, so the supply
+reaches a lane in every orientation. The drop in the bumps and above them belongs to the chip's budget.
 
-Outside the bands the tile uses M7 for its own signals over the lanes and for vertical supply
-straps. M8 and M9 carry the tile's supply grid.
+The drop figures rest on a model of the chip's micro-bumps, which ``scripts/bumps.py`` writes
+from the top's floorplan into ``signoff/ept_tile.bumps.toml``. It places a bump at the middle of
+each cell of a 40 um grid centred on the tile, 12 columns by 10 rows with the first at (24.188,
+26.820) um, VDD where the column and row numbers add up to an even number and VSS elsewhere. Each
+bump feeds the M9 straps of its rail that lie within 10 um of its centre, at five points spread
+over its 20 um pad footprint. That gives 600 source points on each rail, which the drop analysis
+takes as ideal supplies.
+
+The static drop limit of 3% per rail is shared between the levels, since their drops add
+(*Kaleidoscope-EPT specification*, section IR drop). The top's share is counted from the bumps to
+the lanes' M6 pins and to its own cells, and the lane's from its M6 pins, taken as ideal supplies,
+to its cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Worst point
+   * - top
+     - 2.4%
+     - 1.64%
+     - 2.05%
+     - at the pins of ``u_lane3`` (VDD) and ``u_lane2`` (VSS, 14.3 mV)
+   * - lane
+     - 0.6%
+     - 0.32%
+     - 0.40%
+     - at clock buffers of the lane
+   * - both, added
+     - 3%
+     - 1.96%
+     - 2.45%
+     -
+
+The drops use the activity of the workload run. They are estimates, because each active SRAM is
+taken at the 2.5 mW that the targets state rather than from a power view of the macro.
 
 
-Supply and bumps
-----------------
+Power
+-----
 
-The tile is supplied from the chip's micro-bumps over it, in the checkerboard of VDD and VSS that
-*Kaleidoscope-EPT specification*, section Power grid, describes. Each bump lands on the tile's M9
-straps, which are the tile's supply pins. The tile's static drop limit is counted from the bumps
-and split between its two levels, and the drop in the bumps and above them belongs to the chip's
-budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Power
+     - Conditions
+   * - lane
+     - 76.6 mW
+     - TT, functional mode, activity of the testbench's workload run at 667 ps
+   * - tile
+     - 515.0 mW
+     - the same, with each lane counted at the 76.6 mW of its own run
+
+The workload is a sustained stream of two-lookup bags at one bag every four cycles, as
+*Kaleidoscope-EPT specification*, section Throughput, describes. Its activity comes from a run
+without cell delays, so glitch power is left out. The SRAMs count only what their Liberty view and
+the 2.5 mW per active macro state, so both figures are estimates.
+
+
+Constraints and exceptions
+--------------------------
+
+The constraints of each level and mode are ``constraints/ept_tile.func.sdc``,
+``constraints/ept_tile.shift.sdc``, ``constraints/ept_lane.func.sdc`` and
+``constraints/ept_lane.shift.sdc``. They set 20 ps of setup and 8 ps of hold uncertainty, 5% OCV
+early and late, and 10% on the SRAMs, whose model has a typical view only. Every exception and
+its reason follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 40
+
+   * - Exception
+     - Level
+     - Modes
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - tile, lane
+     - func
+     - Scan enable is held low, because the chains shift only in the shift mode.
+   * - ``set_case_analysis 1`` on ``scan_en``
+     - tile, lane
+     - shift
+     - Scan enable is held high, so that every register shifts.
+   * - ``set_max_delay 667 -ignore_clock_latency`` from ``rst_n`` and from ``rst_reg_n``
+     - tile
+     - func, shift
+     - Each reset is asserted at once and released through its own synchronizer, so only a bound
+       on the wire from the port is kept.
+   * - ``set_false_path -hold`` from ``rst_n`` and from ``rst_reg_n``
+     - tile
+     - func, shift
+     - As above.
+   * - ``set_max_delay 667 -ignore_clock_latency`` from ``clk`` to ``clk_reg`` and back
+     - tile
+     - func, shift
+     - The two clocks are asynchronous. Each crossing goes through a two-flop synchronizer or a
+       capture register that holds still while its request or acknowledge crosses, and the bound
+       of one ``clk`` period keeps the captured value settled before the synchronized request
+       samples it.
+   * - ``set_false_path -hold`` from ``clk`` to ``clk_reg`` and back
+     - tile
+     - func, shift
+     - As above.
+
+The bounds stay at the functional period of 667 ps in the shift mode. Sign-off's check of the
+exceptions passed at both levels, with 2 exceptions at the lane and 18 at the top, each with its
+reason, each matching paths in its mode, and none of them blanket.
 
 
 Hand-off views
 --------------
 
+``make handoff`` builds whatever is missing of both levels, runs the project's view and table
+targets and collects the views in ``build/handoff``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 55
+   :widths: 18 18 8 16 28 12
 
    * - View
-     - Levels
-     - Contents
+     - File in ``build/handoff``
+     - Level
+     - Written by
+     - Use
+     - Estimate
    * - GDS
+     - ``ept_tile.gds``, ``ept_lane.gds``
      - tile, lane
-     - the layout, the tile with its four lanes merged
+     - ``make tile-final``, ``make lane-route``
+     - The routed layout streamed with the kit's cells, the tile's with its four lanes merged.
+       The SRAMs are cells without layout, since the kit has none for them.
+     - no
    * - LEF
-     - tile, lane
-     - the abstract, with outline, pins and obstructions, and the reserved M7 bands free
-   * - Liberty
-     - tile, lane
-     - timing views, one corner to a file, at SS, TT and FF
-   * - netlist
-     - tile, lane
-     - the routed Verilog netlists
-   * - SPEF
-     - tile, lane
-     - extracted parasitics, one set for all corners
-   * - SDC
-     - tile, lane
-     - constraints for the ``func`` and ``shift`` modes
-   * - lane abstract and budgets
+     - ``ept_lane.lef``
      - lane
-     - the lane's LEF and Liberty with its port budgets (*Kaleidoscope-EPT specification*,
-       section Lane port budgets)
-   * - per-bank latency and slack table
+     - ``make lane-route``
+     - The lane abstract that the top is built and checked with (`Lane abstract`_).
+     - no
+   * - LEF
+     - ``ept_tile.lef``
      - tile
-     - for every lane and bank, the seven stages of a row-store read and their slack from flat
-       timing
+     - ``make handoff``
+     - The tile's abstract for the chip's floorplan and router, cut like the lane's. Its M7
+       obstruction leaves the reserved bands open (`Layers and reserved M7 bands`_).
+     - no
+   * - Liberty
+     - ``ept_lane_SS.lib``, ``ept_lane_TT.lib``, ``ept_lane_FF.lib``, and the same for
+       ``ept_tile``
+     - tile, lane
+     - ``make lane-route`` for the lane, ``make handoff`` for the tile
+     - Timing views of the ports, one corner to a file, each written in a session of its own
+       from the functional constraints without the port drivers.
+     - no, since no arc passes an SRAM
+   * - synthesized netlist
+     - ``ept_tile.synth.v``, ``ept_lane.synth.v``
+     - tile, lane
+     - ``make tile-synth``, ``make lane-synth``
+     - The netlist from synthesis, before scan insertion, placement and repair. The tile's
+       instantiates ``ept_lane`` as a module of the lane's netlist.
+     - no
+   * - final netlist
+     - ``ept_tile.v``, ``ept_lane.v``
+     - tile, lane
+     - ``make check-views``
+     - The routed netlist with its scan chains, without taps, fillers and decaps, as flat timing,
+       equivalence and the scan check read it.
+     - no
+   * - SPEF
+     - ``ept_tile_SS.spef``, ``ept_tile_TT.spef``, ``ept_tile_FF.spef``, and the same for
+       ``ept_lane``
+     - tile, lane
+     - ``make check-views``
+     - Parasitics of the final netlist, one file for each corner.
+     - no
+   * - SDC
+     - ``ept_tile.func.sdc``, ``ept_tile.shift.sdc``, and the same for ``ept_lane``
+     - tile, lane
+     - committed in ``constraints/``
+     - Constraints for the ``func`` and ``shift`` modes (`Constraints and exceptions`_).
+     - no
+   * - bank table
+     - ``bank_table.csv``
+     - tile
+     - ``make bank-table``
+     - For every lane and bank, the seven stages of a row-store read and their slack from flat
+       timing (`Row-store latency and slack`_).
+     - yes, for the SRAM stages
+   * - budgets table
+     - ``budget_table.csv``
+     - lane, in the tile
+     - ``make budget-table``
+     - For every lane port group, its budget and the slack of each lane in flat timing
+       (`Lane port budgets`_).
+     - no
 
-``make handoff`` builds both levels to GDS from a clean checkout and collects these views in
-``build/handoff``: each level's GDS, LEF and Liberty at SS, TT and FF, its routed netlist, its
-extracted parasitics (one set, since the kit has one set of extraction rules), both modes'
-constraints, and the per-bank table. The lane's views are the ones that the top is built and
-checked with. Which checks these layouts pass, and which stay open, is stated in the README and
-in the run records.
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same
+extraction. It is the router's, which flat timing also reads. Sign-off's own extraction sets the
+via resistance as well and reads the top's late paths a few ps slower (+6.7 ps of setup at
+sign-off against +8.4 ps on the router's extraction).
+
+``make handoff`` ran in the clean clone of ``c9f3da8`` in under two minutes after
+``make signoff``. That recipe collected one SPEF for each level and neither the synthesized
+netlists nor the budgets table. The present recipe's collection ran on the same clone's build
+after ``make budget-table``.
+
+
+Lane abstract
+-------------
+
+The lane abstract is written from the routed lane in the slow corner's timing session. The
+layout tool cuts it with an edge detail of 3 um. Within 3 um of the outline the lane's real shapes
+stay, at their drawn size, on every layer that the lane uses, so that the top's router can reach
+the pins between them. Elsewhere each used layer (M1 to M6 and the threshold-voltage layers) is
+closed as obstruction. Shapes grown to the obstruction's spacing merged with the pins and left ten
+shorts at the top's pins in an earlier run, so the shapes keep their drawn size. M7 and above are
+free over the lane.
+
+The lane's 402 signal pins lie on its two inner edges within 60 um of the inner corner, with the
+row store's ports nearest the corner. In the frame of lane 0, whose inner corner is its
+south-east corner, they lie as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
+
+   * - Edge
+     - Layer
+     - Ports
+     - Distance from the inner corner
+   * - east
+     - M4
+     - ``st_*`` (144 pins)
+     - 0.54 to 23.87 um
+   * - east
+     - M4
+     - ``res_*`` (140 pins)
+     - 24.01 to 59.87 um
+   * - south
+     - M5
+     - ``stg_*`` (20 pins)
+     - 3.28 to 23.44 um
+   * - south
+     - M5
+     - ``scan_*`` (17 pins), ``clk``, ``wgt_*`` (45 pins)
+     - 35.96 to 52.67 um
+   * - south
+     - M5
+     - ``rst_n``, ``lkp_*`` (34 pins)
+     - 52.81 to 59.87 um
+
+Each pin is 0.024 um wide and reaches 0.084 um in from the outline. Pins stand at least three routing
+tracks apart (0.144 um on M4 and M5, whose pitch is 0.048 um), so that the top's router can lead
+every wire away from the edge. The M5 pins keep 0.2 um clear of each pair of the lane's M5 supply
+straps, which run down to the south edge. The lane's supply pins are its horizontal M6 straps,
+0.288 um wide on a 5.4 um pitch, 87 for each rail.
+
+The lane is 564 rows of 0.27 um and 3,500 sites of 0.054 um, so that its copies placed R0 (lane
+0, north-west), MY (lane 1, north-east), MX (lane 2, south-west) and R180 (lane 3, south-east)
+keep their rails and tracks, and their M4 and M5 pins land on the top's tracks.
+
+At the lane pins the top's router must keep to these rules:
+
+* It reaches each pin on the pin's own layer, from outside the outline or from the 3 um edge band
+  where the lane's real shapes leave room.
+* It uses no M1 to M6 over the lane beyond the edge band, which the abstract closes, and M7 only
+  outside the reserved bands.
+* It keeps the kit's spacing and end-of-line rules on M4 and M5 against the lane's shapes in the
+  edge band.
+
+The abstract as the layout tool writes it draws each pin as a short stub at the outline and the
+lane's own wire behind it, on the same net, as obstruction. A rule checker that knows no net for
+an obstruction reads the stub's inner end as a line end with foreign metal in its keep-out: on the
+top routed against that abstract, sign-off's rule check reported 2,450 end-of-line keep-out
+violations (1,612 on M4 and 838 on M5, 596 to 628 at each lane), all where a top wire ends on a
+lane pin, while the router's own check and the kit's DRC deck on the merged GDS reported none. The
+abstract step of both levels therefore passes the written abstract through
+``scripts/abstract_shapes.py``. Each obstruction rectangle on a pin's layer that overlaps or abuts
+the pin, directly or through another such rectangle, and lies wholly within the edge band, moves
+from the obstruction into the pin, so that the top's router and rule checker see one pin. In the
+lane's abstract 399 of the 402 signal pins take one rectangle each.
+
+
+Lane port budgets
+-----------------
+
+One set of lane port budgets serves all four placements. It is derived in
+*Kaleidoscope-EPT specification*, section Lane port budgets, and stands in the lane's sign-off
+configuration. In the functional mode the top's logic takes 45% of the period (300 ps) ahead of a
+lane input and 25% (167 ps) behind a lane output. In the shift mode it takes 3.0 ns of the 10 ns
+period either way. The minimum delay is 0 ps at every pin, so each level closes hold with no
+external delay.
+
+Flat timing checks the budgets across both levels. ``scripts/flat_timing.tcl`` links the four
+lanes ``u_lane0`` to ``u_lane3`` under the top, with both levels' extracted parasitics, and for
+each lane and each port group reports the worst setup and hold slack of the paths through the
+group's lane pins. For an input these are the paths that end inside the lane, and for an output
+those that start inside it. ``make budget-table`` writes ``build/checks/budget_table.csv`` with
+one row for each port group and direction, giving its budget and the slack of each lane at SS and
+FF in both modes. It fails when a port group has no timed path, and when a slack is negative.
+The table is committed as ``runs/ept_lane_budgets.csv``. Its first line names the run, which is
+flat timing of the routed levels of the clean clone of ``c9f3da8``.
+
+.. list-table:: Worst slack of each port group over the four lanes, functional mode
+   :header-rows: 1
+   :widths: 18 10 8 12 26 26
+
+   * - Ports
+     - Direction
+     - Pins
+     - Budget
+     - Setup at SS
+     - Hold at FF
+   * - ``lkp_*``
+     - input
+     - 33
+     - 300 ps
+     - 25.0 ps (R180)
+     - 69.0 ps (R0)
+   * - ``lkp_credit``
+     - output
+     - 1
+     - 167 ps
+     - 150.2 ps (MY)
+     - 34.9 ps (R0)
+   * - ``stg_*``
+     - input
+     - 20
+     - 300 ps
+     - 117.0 ps (MY)
+     - 58.7 ps (MY)
+   * - ``st_phase``, ``st_rsp_*``
+     - input
+     - 132
+     - 300 ps
+     - 79.2 ps (R0)
+     - 68.2 ps (R180)
+   * - ``st_req_*``
+     - output
+     - 12
+     - 167 ps
+     - 106.4 ps (MY)
+     - 41.9 ps (R180)
+   * - ``res_credit``
+     - input
+     - 1
+     - 300 ps
+     - 209.4 ps (MY)
+     - 84.3 ps (R0)
+   * - ``res_valid``, ``res_data``, ``res_bag``, ``res_word``
+     - output
+     - 139
+     - 167 ps
+     - 35.1 ps (R0)
+     - 36.3 ps (R0)
+   * - ``wgt_*``
+     - input
+     - 45
+     - 300 ps
+     - 28.6 ps (R180)
+     - 116.9 ps (R0)
+   * - ``scan_en``, ``scan_in``
+     - input
+     - 9
+     - 300 ps
+     - 91.7 ps (R180)
+     - 130.7 ps (MY)
+   * - ``scan_out``
+     - output
+     - 8
+     - 167 ps
+     - 94.4 ps (MX)
+     - 121.6 ps (R0)
+   * - ``rst_n``
+     - input
+     - 1
+     - 300 ps
+     - 95.0 ps (R0)
+     - 162.5 ps (MX)
+
+The slack is that of the whole path across the boundary, with both levels' clock trees
+propagated. Hold is closer at FF than at SS for every group. In the shift mode every group has at
+least 9.3 ns of setup slack and the same hold slack as in the functional mode. No path of a port
+group passes an SRAM, so the table rests on neither the SRAMs' model nor the lane abstract.
+
+
+Row-store latency and slack
+---------------------------
+
+Every lane reaches every bank of the row store in exactly seven cycles, from the lane's request
+register to its data register, through the stages that *Kaleidoscope-EPT specification*, section
+Row store and crossbar, lists. Flat timing shows each stage for each lane and bank, and the
+testbench shows the latency.
+
+``make bank-table`` writes ``build/checks/bank_table.csv`` from the functional sessions at SS and
+FF, and it is committed as ``runs/ept_tile_bank_table.csv``, whose first line names the run (flat
+timing of the routed levels of the clean clone of ``c9f3da8``). A row gives, for one lane, one
+bank and one stage (edges 0-1 to 6-7), the worst setup and hold slack at SS and at FF of every
+path of that stage, with the start and end of the worst setup path at SS and of the worst hold
+path at FF. A stage that does not depend on the bank, such as the lane's request register to its
+request station, repeats in every row of its lane. The table has 448 rows (4 lanes, 16 banks,
+7 stages), and every stage meets setup and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Worst slack
+     - Stage
+   * - setup at SS
+     - 67.3 ps
+     - group return register to return station, lane 0, group 0
+   * - hold at FF
+     - 14.2 ps (estimate)
+     - bank port register to SRAM, lane 0, bank 1
+
+The stages into and out of the SRAM (edges 2-3 and 3-4) rest on the SRAM's typical-only view,
+derated by 10%, so their figures are estimates.
+
+In simulation, assertions in the row store check that every read request that a lane drives in
+cycle ``n`` is answered on ``st_rsp_*`` in cycle ``n + 6``, and taken by the lane's data register
+at edge ``n + 7``, for every lane, group and bank pair, and that every answer has a request six
+cycles before it. A read that a staging write displaces is answered in the same slot with
+``st_rsp_retry`` and sent again, so every read that is not retried returns its data in seven
+cycles. The lane asserts in turn that each answer arrives when its own pipeline expects it, and
+the testbench compares every bag with the reference model. The assertions ran in the twelve
+testbench runs of ``make bench`` on the sources of commit ``c9f3da8``, which all ended
+``BENCH PASS`` with no failed assertion. Sign-off's own testbench runs compile the RTL without
+assertion checking, so these assertions are checked by ``make bench`` alone.

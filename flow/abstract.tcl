@@ -24,6 +24,11 @@ if {$corner eq "SS"} {
   write_block_abstract $build/$level.drawn.lef
 
   # The block's own wire at each pin joins the pin, since a rule checker reads obstruction over a
-  # pin as foreign metal in the keep-out of the pin's end.
-  puts [exec python3 scripts/abstract_pins.py $build/$level.drawn.lef $build/$level.lef]
+  # pin as foreign metal in the keep-out of the pin's end. A level with the chip network's bands
+  # leaves them open in its obstruction, as its wiring does.
+  set edits {}
+  if {[info exists network_band]} {
+    set edits [list --open-bands M7 $network_pitch $network_band]
+  }
+  puts [exec python3 scripts/abstract_shapes.py {*}$edits $build/$level.drawn.lef $build/$level.lef]
 }

@@ -148,8 +148,8 @@ proc stage {key arguments} {
   return $row
 }
 
+set stages {}
 if {$mode eq "func"} {
-  set stages {}
   for {set lane 0} {$lane < 4} {incr lane} {
     set request [store_cells [list "g_request\[$lane\].u_station.station_*"]]
     set return [store_cells [list "g_return\[$lane\].u_station.st_rsp_*"]]
@@ -178,6 +178,21 @@ if {$mode eq "func"} {
         puts $out "bank $lane $bank $edge [expr {$edge + 1}] [join $row { }]"
         incr edge
       }
+    }
+  }
+}
+
+# each lane's port groups against their budgets: inputs end inside the lane, outputs start there
+foreach lane $lanes {
+  foreach group {lkp_ stg_ st_ res_ wgt_ scan_ rst_n} {
+    set pattern [expr {$group eq "rst_n" ? $group : "$group*"}]
+    foreach direction {input output} {
+      set pins [get_pins -quiet $lane/$pattern -filter "direction == $direction"]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set row [stage "port $lane $group $direction" [list -through $pins]]
+      puts $out "port $lane $group $direction [llength $pins] [join $row { }]"
     }
   }
 }

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""Give each signal pin of a block abstract the block's own metal that joins it at the edge.
+"""Two edits of a block abstract's shapes.
 
 The abstract draws a pin as a short stub at the outline and the block's wire behind it, which is
 the same net, as obstruction. A rule checker that knows no net for an obstruction then reads the
 stub's inner end as a line end with foreign metal in its keep-out. Each obstruction rectangle on
 the pin's layer that overlaps or abuts the pin, directly or through another such rectangle, and
 lies wholly within the edge band, moves from the obstruction into the pin.
+
+With --open-bands, the obstruction on one layer is cut out of bands that the block leaves free
+for wiring above it (the chip network's M7 tracks over the tile).
 """
 
 import argparse
@@ -29,6 +32,8 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--band", type=float, default=3.0, help="edge detail in um")
+    parser.add_argument("--open-bands", nargs=3, metavar=("LAYER", "PITCH", "WIDTH"),
+                        help="bands from the west edge on this pitch, in um, kept free of obstruction")
     args = parser.parse_args()
 
     lines = open(args.source).read().splitlines()
@@ -36,14 +41,14 @@ def main():
     size = next(re.match(r"\s*SIZE (\S+) BY (\S+) ;", line) for line in lines
                 if re.match(r"\s*SIZE ", line))
     if size is None:
-        sys.exit("abstract_pins: no SIZE line")
+        sys.exit("abstract_shapes: no SIZE line")
     width = float(size.group(1))
     height = float(size.group(2))
 
     # obstruction rectangles by layer, with their line numbers
     obstruction_start = next((n for n, line in enumerate(lines) if line.strip() == "OBS"), None)
     if obstruction_start is None:
-        sys.exit("abstract_pins: no OBS section")
+        sys.exit("abstract_shapes: no OBS section")
     obstruction = {}
     layer = None
     for number in range(obstruction_start + 1, len(lines)):
@@ -56,7 +61,7 @@ def main():
             rect = tuple(float(value) for value in words[1:5])
             obstruction.setdefault(layer, []).append((rect, number))
         elif words:
-            sys.exit(f"abstract_pins: line {number + 1} not read: {lines[number]}")
+            sys.exit(f"abstract_shapes: line {number + 1} not read: {lines[number]}")
 
     # signal pins: the last RECT of each PORT layer is where the moved shapes go
     moved = set()
@@ -101,16 +106,54 @@ def main():
             pins_grown += use == "SIGNAL" and grown
             pin = None
 
+    # obstruction on the banded layer, cut into the pieces between the bands
+    cut = {}
+    opened = 0.0
+    if args.open_bands:
+        band_layer = args.open_bands[0]
+        pitch = float(args.open_bands[1])
+        band = float(args.open_bands[2])
+        for rect, number in obstruction.get(band_layer, []):
+            if number in moved:
+                continue
+            left, bottom, right, top = rect
+            pieces = []
+            x = left
+            start = int(left // pitch)
+            for index in range(start, int(right // pitch) + 1):
+                band_left = index * pitch
+                band_right = band_left + band
+                if band_right <= x or band_left >= right:
+                    continue
+                if band_left > x:
+                    pieces.append((x, bottom, band_left, top))
+                opened += (min(band_right, right) - max(band_left, x)) * (top - bottom)
+                x = max(x, band_right)
+            if x < right:
+                pieces.append((x, bottom, right, top))
+            if pieces != [rect]:
+                indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
+                cut[number] = [f"{indent}RECT  {' '.join(f'{value:g}' for value in piece)} ;"
+                               for piece in pieces]
+        if not obstruction.get(band_layer):
+            sys.exit(f"abstract_shapes: no obstruction on {band_layer}")
+
     output = []
     for number, line in enumerate(lines):
         if number in moved:
             continue
-        output.append(line)
+        if number in cut:
+            output.extend(cut[number])
+        else:
+            output.append(line)
         output.extend(insert_after.get(number, []))
     with open(args.target, "w") as handle:
         handle.write("\n".join(output) + "\n")
-    print(f"abstract_pins: {pins_grown} of {pins_seen} signal pins took {len(moved)} "
+    print(f"abstract_shapes: {pins_grown} of {pins_seen} signal pins took {len(moved)} "
           f"obstruction rectangles")
+    if args.open_bands:
+        print(f"abstract_shapes: {opened:.0f} um2 of {args.open_bands[0]} obstruction opened in "
+              f"{len(cut)} rectangles")
 
 
 if __name__ == "__main__":
