@@ -584,7 +584,8 @@ Each bank group is two mirrored pairs of standing macros. The two macros of a pa
 edges across a 12 um channel that holds the bank port registers, the bank output registers and the
 pair's 2:1 return select. A group measures about 91 by 84 um and is placed at the inner end of its
 arm. The reorder buffer's four SRAMs, also two mirrored pairs of standing macros, fill the outer end
-of the east arm, and its output queue stands in their channels and beside them. With the lanes at
+of the east arm, and its output queue stands in the strips north and south of them, so that the
+channels hold the SRAMs' port registers and clock leaves stay short. With the lanes at
 their outline at freeze the arm has no room left beside group E and these SRAMs, so in the routed
 top the placer put the lanes' result buffers at the east side of the centre and among group N's
 macros, and the write scheduler in the channel of group E's outer pair. The bag output runs west
@@ -593,7 +594,7 @@ the memory interface that of the south arm and the register block that of the no
 units are placed without fences, because fencing them made setup slack worse at the first placement.
 Regions that other cells may share hold only the registers whose places the floorplan decides: the
 bag output buffer at the west edge, the memory link's registers at the south edge and the reorder
-buffer's output queue beside its SRAMs. The bag output's two stations are left to the placer: each
+buffer's output queue in the strips beside its SRAMs. The bag output's two stations are left to the placer: each
 has its own registered ready, so they may stand apart. None of the arms is a plain channel, and the
 floorplan check fails on any gap between lanes wider than 12 um that holds no top cells.
 
@@ -653,11 +654,19 @@ therefore built so that the stations are clocked at the mean latency of the lane
 registers, as the lane's timing view gives it. The register clock enters beside the main clock
 and serves only the register block.
 
+The tree's leaves span at most 20 um, so that no leaf runs along an SRAM channel from a buffer at
+its mouth. The routed top's worst clock-pin slew is then 37.8 ps at SS, against a limit of 60 ps.
+
 Each SRAM is clocked from the branch above the leaf buffer of its nearest register, through a
-buffer of the leaf's size, so that it is clocked with the registers around it. The layout's ECO
-stage gives an SRAM whose inputs miss setup, while its outputs have over 50 ps to spare, a smaller
-clock buffer, so that it is clocked a few ps later. In the routed top this took reorder SRAM 3's
-clock buffer from BUFx12f to BUFx4f (write data from -0.7 ps to +7.8 ps).
+buffer of the leaf's size, so that it is clocked with the registers around it. The reorder
+buffer's four SRAMs take three more buffers (BUFx6f) at their clock pins. Their write data come
+from the lanes' result buffers 150 to 220 um west in one cycle, while their reads go to the output
+queue beside them and had over 100 ps to spare, so their clock comes later on purpose. Without the
+delay the routed top missed setup on the write data by 43 ps. The layout's ECO stage then gives an
+SRAM whose inputs still miss the setup margin, while its outputs have over 50 ps to spare, a
+smaller clock buffer, one size at a time, and keeps a size only where the worst setup slack
+improves and hold keeps its margin. Hold into the delayed SRAMs is repaired like any other hold
+path, and the sign-off's clock check covers their clock pins with the rest.
 
 
 Power grid

@@ -153,3 +153,70 @@ the lane byte for byte, and the top at -0.7 ps after the repair on extracted wir
 setup, +13.5 ps hold after the ECO stage, with 0 router violations, 0 antenna violations, 360
 tracks over the held-back capacity at global route and no edge short of tracks, and 159,974 um2 of
 design area. ``runs/ept_tile_layout.png`` is that layout.
+
+
+Clock leaves in the reorder SRAMs' channels
+-------------------------------------------
+
+Sign-off of the clean clone of ``c9f3da8`` failed the clock-pin slew limit at 46 pins of the
+output queue (69.8 ps at TT, 73.4 ps at SS). On the routed top the five worst leaves all served the
+queue's registers in the 12 um channel between reorder SRAMs 0 and 1 (x 413 to 422 um), and each
+was driven from the channel's mouth at y 156 um:
+
+.. code-block:: text
+
+   leaf                 buffer     sinks  span of the sinks  wire     worst clock-pin slew (SS)
+   clknet_leaf_364_clk  BUFx16f    46     8 by 58 um         99 um    73.4 ps
+   clknet_leaf_366_clk  BUFx24     47     8 by 42 um         86 um    63.2 ps
+   clknet_leaf_363_clk  BUFx24     47     8 by 43 um         87 um    58.9 ps
+
+The queue's region covered the whole reorder block, and the placer filled the channels with the
+queue, next to the SRAMs' output pins, so the channels had no room for the leaf buffers. The tree
+builder's estimate on placement gave 29 ps for these pins, so the clock stage did not show the
+miss. The clock stage and the final report now list the worst clock-pin slews and their leaves
+(``report_clock_pin_slew``), with the leaf's span and wire.
+
+The runs below start from the same synthesized netlist and the lane abstract with each pin's own
+wire joined to the pin. Slew is the worst clock-pin slew at SS; setup and hold are the router's
+extraction after the ECO stage.
+
+=================================================== ============ ========== ======== ========= ==========
+Run                                                 Clock slew   Setup      TNS      Hold      Router DRC
+=================================================== ============ ========== ======== ========= ==========
+A: leaves of at most 20 um, queue region as before  135.5 ps     stopped after the tree
+                                                    (estimate)
+B: as A, queue in strips north and south of SRAMs   37.8 ps      -43.3 ps   -0.33 ns +12.8 ps  0
+C: as B, reorder SRAMs clocked three buffers later  37.8 ps      +10.4 ps   0        +10.0 ps  0
+=================================================== ============ ========== ======== ========= ==========
+
+In run A the leaves' sinks were clustered, but the buffers still found room only at the channels'
+mouths, and the estimate at the clock stage rose to 135.5 ps; the run was stopped there. In run B
+the queue's region covered only the strips between the SRAMs and the lanes (7.5 um high, 98 um
+long), so the channels held the SRAMs' port registers and the leaves were compact (5 to 9 um), and
+the routed leaves stayed under 38 ps. The queue's captures from the SRAMs kept 117 to 232 ps of
+setup slack, but the writes into SRAMs 0, 1 and 3 missed by up to 43 ps: the write data leave the
+result buffers of lanes 0 and 1, up to y 363 um in the north arm, come down through the select and
+go 200 um east. The reorder SRAMs' clock then reached them 47.5 ps before the scheduler's data-lane
+register, and the ECO stage's trial of a smaller clock buffer did not apply, since the buffer was a
+BUFx16f, outside its list.
+
+Run C clocks the four reorder SRAMs through three more BUFx6f buffers at their clock pins, since
+their reads had over 100 ps to spare. Setup then closed at +10.4 ps (the ECO stage took SRAM 3's
+last buffer to BUFx4f for another 1.2 ps), with the SRAMs at read 89 to 173 ps, write 11 to 17 ps
+and hold 15 to 23 ps of slack on the router's extraction. Run C is commit ``f700d2b``.
+
+The top's cells by stage in run C, counted from each stage's DEF without fill and tap cells, with
+area from the cells' LEF sizes:
+
+============================ ========= =========== ==============================================
+Stage                        Cells     Area (um2)  Added
+============================ ========= =========== ==============================================
+synthesis and scan           71,756    12,083
+placement with its repair    100,690   14,881      28,102 buffers and 1,149 remapped cells from
+                                                   timing repair at the price of 20 % area for 1 %
+                                                   of the period, 435 load buffers
+clock tree                   101,307   15,055      617 clock buffers
+repair after the tree        105,500   15,443      2,334 hold buffers, 373 output buffers
+repair on extracted wires    108,825   15,911      3,287 hold buffers
+ECO                          108,825   15,911      one clock buffer resized
+============================ ========= =========== ==============================================

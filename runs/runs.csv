@@ -27,3 +27,6 @@ tile_eco_late_sram_clock,ept_tile,ECO,0.0084,0.0,0.0135,,0,,runs/ept_tile_route.
 lane_signoff_clean_build,ept_lane,sign-off,0.0326,0.0,0.0146,,0,,runs/ept_lane_signoff.rst
 tile_clean_build_f472432,ept_tile,final,0.0084,0.0,0.0135,360,0,159974,runs/ept_tile_route.rst
 tile_signoff_clean_c9f3da8,ept_tile,sign-off,0.0067,0.0,0.0124,360,0,159974,runs/ept_tile_signoff.rst
+tile_leaf_diameter_20,ept_tile,clock tree,,,,,,,runs/ept_tile_route.rst
+tile_queue_strips,ept_tile,final,-0.0433,-0.334,0.0128,,0,159563,runs/ept_tile_route.rst
+tile_queue_strips_late_rob_srams,ept_tile,final,0.0104,0.0,0.0100,,0,159559,runs/ept_tile_route.rst
