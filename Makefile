@@ -146,6 +146,9 @@ runs/%_layout.png: build/%/final.def flow/layout_picture.tcl
 runs/ept_tile_congestion.png: build/ept_tile/6_placed.odb flow/congestion_picture.tcl
 	FLOW_LEVEL=ept_tile $(call picture,flow/congestion_picture.tcl)
 
+runs/ept_tile_floorplan.png: build/ept_tile/6_placed.def flow/floorplan_picture.tcl
+	FLOW_LEVEL=ept_tile $(call picture,flow/floorplan_picture.tcl)
+
 # the chip's bumps as the top's supply sources, from the floorplan's M9 straps
 signoff/ept_tile.bumps.toml: build/ept_tile/2_floorplan.odb scripts/bumps.py
 	$(OPENROAD) -python -no_splash -exit scripts/bumps.py --def build/ept_tile/2_floorplan.def \

@@ -3,11 +3,10 @@ Kaleidoscope-EPT design review
 
 The architecture was reviewed against the requirements before design work began. Each finding below
 was shown with a concrete failing case, and the architecture was fixed. Rows R1 to R19 come from
-that review, rows S1 to S3 from a second review of the revised interface, row M1 from the
-protocol model check (*Kaleidoscope-EPT specification*, section Protocol model check) and row L1
-from the routed top's timing. Bench runs
-are named by their plusargs and belong to the top-level testbench. ``make model`` runs the
-protocol models. A cover that does not exist yet is marked not yet run.
+that review, rows S1 to S3 from a second review of the revised interface, row M1 from the protocol
+model check (*Kaleidoscope-EPT specification*, section Protocol model check) and row L1 from the
+routed top's timing. Bench runs are named by their plusargs and belong to the top-level testbench.
+``make model`` runs the protocol models. A cover that does not exist yet is marked not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +45,7 @@ protocol models. A cover that does not exist yet is marked not yet run.
        the parse queue, since eight are one too few then.
      - ``test=fill`` with ``+ready=late``, which fills the buffer four times, each time meeting the
        limit with a different count of free slots, an RTL assertion that no live slot is
-       reallocated, and
-       the reorder buffer model of ``make model``
+       reallocated, and the reorder buffer model of ``make model``
    * - R4
      - A matrix word arriving during projection has no write slot in a single-port SRAM without a
        write mask. Bags dispatched before a tier-map or staging-split change run with the new
@@ -71,10 +69,10 @@ protocol models. A cover that does not exist yet is marked not yet run.
        the top and 0.6% for the lane, and M7 straps that reach the lanes' M6 pins in every
        orientation.
      - sign-off ir check at both levels: lane 0.32% and 0.40%, top 1.64% and 2.05% with the bumps
-       as sources (*Kaleidoscope-EPT run records*)
+       as sources (run records *Lane sign-off* and *Top sign-off*)
    * - R7
-     - About 1,050 east-west nets had to cross over bank group W on M6, 80% of its raw tracks
-       before supply straps.
+     - About 1,050 east-west nets had to cross over bank group 3 (west) on M6, 80% of its raw
+       tracks before supply straps.
      - serious
      - A 2:1 select in each pair channel so that 256 return wires leave a group, arms of 110 um
        with routing strips, the centre free of macros, the reorder buffer in the east arm.
@@ -211,4 +209,4 @@ protocol models. A cover that does not exist yet is marked not yet run.
        one stage only, and the output queue stands in a region beside the reorder SRAMs.
      - ``test=stalls`` with ``+ready=random +req=random``, the reorder buffer model of
        ``make model`` (a station that moves without the next one's ready fails it), and the
-       routed top's runs in ``runs/ept_tile_route.rst``
+       routed top's runs in the run record *Top: first routes*

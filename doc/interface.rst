@@ -476,16 +476,15 @@ Register writes that quiesce
 Writes to ``HOT_SLOTS``, ``LOAD_COUNT``, ``TIER_BASE``, ``TIER_ATTR`` and ``MATRIX`` quiesce the
 tile, and are applied at a bag boundary by the following rule.
 
-A write reaches the main domain at most 2 ``clk_reg`` cycles and 4 ``clk`` cycles after
-``reg_req`` rises, at most 16 ``clk`` cycles at the nominal clocks. The old bags are every bag up
-to and including the bag of the last valid lookup in the beats taken on ``req_*`` before that
-moment. The front end
-goes on taking beats until the last lookup of the last old bag has been taken, and processes every
-old bag with the state from before the write. Lookups after that last lookup, including any in
-the same beat, belong to new bags. The front end holds them back, waits until every lane has
-returned all its results and credits and the store pipeline is empty, applies the write, and then
-processes the new bags with the new state. If the last old bag is not complete, the write and its
-acknowledge wait for the sequencer to send the rest of that bag.
+A write reaches the main domain at most 2 ``clk_reg`` cycles and 4 ``clk`` cycles after ``reg_req``
+rises, at most 16 ``clk`` cycles at the nominal clocks. The old bags are every bag up to and
+including the bag of the last valid lookup in the beats taken on ``req_*`` before that moment. The
+front end goes on taking beats until the last lookup of the last old bag has been taken, and
+processes every old bag with the state from before the write. Lookups after that last lookup,
+including any in the same beat, belong to new bags. The front end holds them back, waits until every
+lane has returned all its results and credits and the store pipeline is empty, applies the write,
+and then processes the new bags with the new state. If the last old bag is not complete, the write
+and its acknowledge wait for the sequencer to send the rest of that bag.
 
 A bench that offers no beat from the moment it raises ``reg_req`` until 40 ``clk`` cycles later
 therefore knows the boundary exactly. Every bag with a lookup in an earlier beat is old, and every

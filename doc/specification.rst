@@ -286,11 +286,11 @@ The stager counts a staging word as free by these rules:
   the bank 0s fill last.
 
 Only when every bank that holds a free word under these rules is read in that cycle does the write
-take a read bank. That read does not happen and is answered in its data slot with a retry, and
-the lane sends it again eight cycles after the original request, its first turn on the same group
-after the answer. A heavy hot row that is read in each bag keeps one bank of each group busy, which is
-the case that needs the retry. Hot rows at slots that are multiples of four lie in the bank 0s,
-which fill last, so such rows meet retries once the staging pool is nearly full.
+take a read bank. That read does not happen and is answered in its data slot with a retry, and the
+lane sends it again eight cycles after the original request, its first turn on the same group after
+the answer. A heavy hot row that is read in each bag keeps one bank of each group busy, which is the
+case that needs the retry. Hot rows at slots that are multiples of four lie in the bank 0s, which
+fill last, so such rows meet retries once the staging pool is nearly full.
 
 In the cycle after the SRAM write, the stager sends a notice on the owning lane's ``stg_*`` ports
 with the lookup's queue entry, the beat number, the bank and the address. A lane reads each staged
@@ -356,7 +356,7 @@ sees the release one cycle later. RTL assertions check that the queue never over
 live slot is reallocated.
 
 The output queue feeds a two-entry output buffer at the port through two stations on the way west.
-Each station is a two-entry stage of the same kind as the buffer: its output is a register, its
+Each station is a two-entry stage of the same kind as the buffer. Its output is a register, its
 spare entry catches the beat that arrives in the cycle in which its registered ready is still
 high, and that ready goes back to the stage before it only. No handshake signal therefore spans
 more than one stage, so the stages can stand apart along the horizontal arm. The buffer drives
@@ -372,11 +372,12 @@ beats it may still take can start, as derived in `Reorder buffer and admission`_
 Memories
 --------
 
-All 36 macros are ``fakeram_256x128``: 256 words of 128 bits, single port, no write mask, 16.72 by
-84 um, with all pins on one long edge on M4 and M1 to M4 obstructed. Each macro is instantiated
-through the wrapper ``ept_sram``. The kit's Verilog model ORs each write into the old word and
-drives X when not enabled, so the project supplies an overwrite model under the macro's name for
-simulation. The design never uses read data after the cycle that follows the read.
+All 36 macros are ``fakeram_256x128``, a single-port SRAM of 256 words of 128 bits without a write
+mask. The macro is 16.72 by 84 um, with all pins on one long edge on M4 and M1 to M4 obstructed.
+Each macro is instantiated through the wrapper ``ept_sram``. The kit's Verilog model ORs each write
+into the old word and drives X when not enabled, so the project supplies an overwrite model under
+the macro's name for simulation. The design never uses read data after the cycle that follows the
+read.
 
 .. list-table::
    :header-rows: 1
@@ -526,14 +527,14 @@ reset because a free-running counter without one stays unknown in a four-state s
 lane's own check that ``st_phase`` advances by one group a cycle starts two cycles after the
 lane's reset ends, since the lane's reset is registered and releases after the counters start.
 
-In the shift mode ``scan_en`` is high and both clock ports carry the 10 ns shift clock. The tile
-has 37 scan chains. Each lane has eight, the top's ``clk`` domain four and its ``clk_reg`` domain
-one, so that each level is shifted through its own pins and no chain crosses a clock domain. The
-reset synchronizers are not on a chain, and no chain starts or ends on the first stage of a
-synchronizer. A lane's chains cross the tile between the lane's inner corner and the north edge,
-up to 300 um, which the functional mode's port budget of 41% leaves no room for, so each passes a
-plain register on ``clk`` in the top at either end. The kit's scan flop has only an inverting output, so every flop of a chain inverts
-the bit that it shifts. In the functional mode ``scan_en`` is held low.
+In the shift mode ``scan_en`` is high and both clock ports carry the 10 ns shift clock. The tile has
+37 scan chains. Each lane has eight, the top's ``clk`` domain four and its ``clk_reg`` domain one,
+so that each level is shifted through its own pins and no chain crosses a clock domain. The reset
+synchronizers are not on a chain, and no chain starts or ends on the first stage of a synchronizer.
+A lane's chains cross the tile between the lane's inner corner and the north edge, up to 300 um,
+which the functional mode's port budget of 41% leaves no room for, so each passes a plain register
+on ``clk`` in the top at either end. The kit's scan flop has only an inverting output, so every flop
+of a chain inverts the bit that it shifts. In the functional mode ``scan_en`` is held low.
 
 
 Floorplan
@@ -585,18 +586,19 @@ edges across a 12 um channel that holds the bank port registers, the bank output
 pair's 2:1 return select. A group measures about 91 by 84 um and is placed at the inner end of its
 arm. The reorder buffer's four SRAMs, also two mirrored pairs of standing macros, fill the outer end
 of the east arm, and its output queue stands in the strips north and south of them, so that the
-channels hold the SRAMs' port registers and clock leaves stay short. With the lanes at
-their outline at freeze the arm has no room left beside group E and these SRAMs, so in the routed
-top the placer put the lanes' result buffers at the east side of the centre and among group N's
-macros, and the write scheduler in the channel of group E's outer pair. The bag output runs west
-through the centre to its port in two stations. The front end fills the outer part of the west arm,
-the memory interface that of the south arm and the register block that of the north arm. The top's
-units are placed without fences, because fencing them made setup slack worse at the first placement.
-Regions that other cells may share hold only the registers whose places the floorplan decides: the
-bag output buffer at the west edge, the memory link's registers at the south edge and the reorder
-buffer's output queue in the strips beside its SRAMs. The bag output's two stations are left to the placer: each
-has its own registered ready, so they may stand apart. None of the arms is a plain channel, and the
-floorplan check fails on any gap between lanes wider than 12 um that holds no top cells.
+channels hold the SRAMs' port registers and clock leaves stay short. With the lanes at their outline
+at freeze the arm has no room left beside group 1 and these SRAMs, so in the routed top the placer
+put the lanes' result buffers at the east side of the centre and among group 0's macros, and the
+write scheduler in the channel of group 1's outer pair. The bag output runs west through the centre
+to its port in two stations. The front end fills the outer part of the west arm, the memory
+interface that of the south arm and the register block that of the north arm. The top's units are
+placed without fences, because fencing them made setup slack worse at the first placement. Regions
+that other cells may share hold only the registers whose places the floorplan decides: the bag
+output buffer at the west edge, the memory link's registers at the south edge and the reorder
+buffer's output queue in the strips beside its SRAMs. The bag output's two stations are left to the
+placer, because each has its own registered ready and they may stand apart. None of the arms is a
+plain channel, and the floorplan check fails on any gap between lanes wider than 12 um that holds no
+top cells.
 
 Pins
 ~~~~
@@ -655,14 +657,15 @@ registers, as the lane's timing view gives it. The register clock enters beside 
 and serves only the register block.
 
 The tree's leaves span at most 20 um, so that no leaf runs along an SRAM channel from a buffer at
-its mouth. The routed top's worst clock-pin slew is then 37.8 ps at SS, against a limit of 60 ps.
+its mouth, where the queue's registers would leave its far pins with a slow edge. The clock-pin
+slew limit is 60 ps, and the tree is built for it at SS.
 
 Each SRAM is clocked from the branch above the leaf buffer of its nearest register, through a
 buffer of the leaf's size, so that it is clocked with the registers around it. The reorder
 buffer's four SRAMs take three more buffers (BUFx6f) at their clock pins. Their write data come
 from the lanes' result buffers 150 to 220 um west in one cycle, while their reads go to the output
-queue beside them and had over 100 ps to spare, so their clock comes later on purpose. Without the
-delay the routed top missed setup on the write data by 43 ps. The layout's ECO stage then gives an
+queue beside them with over 100 ps to spare, so their clock comes later on purpose (the runs are
+in the record *Top: first routes*). The layout's ECO stage then gives an
 SRAM whose inputs still miss the setup margin, while its outputs have over 50 ps to spare, a
 smaller clock buffer, one size at a time, and keeps a size only where the worst setup slack
 improves and hold keeps its margin. Hold into the delayed SRAMs is repaired like any other hold

@@ -2,7 +2,7 @@ source flow/$::env(FLOW_LEVEL)/setup.tcl
 set ::clock_tree_built 1
 set corner $::env(FLOW_CORNER)
 
-# one corner a session: with several loaded, every view would take the slow clock-to-output
+# one corner a session, since with several loaded every view would take the slow clock-to-output
 foreach file [corner_libraries $corner] {
   read_liberty $file
 }

@@ -38,7 +38,7 @@ set liberty_files [corner_libraries SS]
 # hardened blocks' views by corner, where a level has some
 set block_liberty {}
 
-# cells that repair may not add: DFFHQx4 has no scan twin, the rest are the platform's bars
+# cells that repair may not add, DFFHQx4 because it has no scan twin and the rest by the platform
 set barred_cells {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DHL* DLL*}
 
 # flops that keep their plain cell: test logic that shifts in every mode
@@ -162,8 +162,8 @@ proc hang_on_register_tree {macros clock_pin} {
   }
 }
 
-# fillers after routing, in each flavour, since a gap takes the implant of the cells beside it;
-# they hold no metal but the rails
+# Fillers go in after routing, in each threshold flavour, since a gap takes the implant of the
+# cells beside it. They hold no metal but the rails.
 set filler_cells {}
 foreach vt {L R SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt

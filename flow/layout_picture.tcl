@@ -5,8 +5,8 @@ foreach file $lef_files {
 }
 read_def $build/final.def
 
-# cells, macros and the signal and clock wires on every layer; the supply grid, fill, tracks,
-# grids and markers stay hidden for legibility (controls that this version lacks are passed by)
+# cells, macros and signal and clock wires, without the supply grid, fill, tracks and markers
+# (a control that this version of the viewer lacks is passed by)
 gui::set_display_controls "*" visible true
 foreach control {Instances/Physical/* Nets/Power Nets/Ground Tracks/* Misc/* "Heat Maps/*" Blockages/*} {
   catch {gui::set_display_controls $control visible false}

@@ -6,7 +6,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# repair on extracted wires; each round routes its changes and extracts again
+# repair on extracted wires, each round routing its changes and extracting again
 repair_on_wires $setup_margin $hold_margin $build/11_route_repair_drc.rpt
 
 # antennas: the router cures what the technology LEF's rules find

@@ -54,9 +54,9 @@ proc stitch_scan_chains {clock first_chain chains band_height excluded_ends} {
   set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $order]] {lindex $entry 2}]
   set flops [llength $order]
 
-  # each chain ends on the free flop nearest its scan_out pin and starts on the one nearest its
-  # scan_in pin, so that the paths to and from the ports stay short in the functional mode too;
-  # a synchronizer's first stage must feed its second stage and nothing else, so it ends no chain
+  # Each chain ends on the free flop nearest its scan_out pin and starts on the one nearest its
+  # scan_in pin, so that the paths to and from the ports stay short in the functional mode too.
+  # A synchronizer's first stage must feed its second stage and nothing else, so it ends no chain.
   set ends {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set port [expr {$first_chain + $chain}]

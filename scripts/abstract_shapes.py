@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Two edits of a block abstract's shapes.
-
-The abstract draws a pin as a short stub at the outline and the block's wire behind it, which is
-the same net, as obstruction. A rule checker that knows no net for an obstruction then reads the
-stub's inner end as a line end with foreign metal in its keep-out. Each obstruction rectangle on
-the pin's layer that overlaps or abuts the pin, directly or through another such rectangle, and
-lies wholly within the edge band, moves from the obstruction into the pin.
-
-With --open-bands, the obstruction on one layer is cut out of bands that the block leaves free
-for wiring above it (the chip network's M7 tracks over the tile).
-"""
 
 import argparse
 import re
@@ -63,7 +52,11 @@ def main():
         elif words:
             sys.exit(f"abstract_shapes: line {number + 1} not read: {lines[number]}")
 
-    # signal pins: the last RECT of each PORT layer is where the moved shapes go
+    # The abstract draws a pin as a short stub and the block's own wire behind it as obstruction. A
+    # rule checker that knows no net for an obstruction reads the stub's inner end as a line end
+    # with foreign metal in its keep-out, so every obstruction rectangle within the edge band that
+    # touches the pin, directly or through another such rectangle, moves into the pin. The moved
+    # shapes go after the last RECT of the pin's layer.
     moved = set()
     insert_after = {}
     pin = None
@@ -106,7 +99,8 @@ def main():
             pins_grown += use == "SIGNAL" and grown
             pin = None
 
-    # obstruction on the banded layer, cut into the pieces between the bands
+    # obstruction on the banded layer, cut into the pieces between the bands that the block leaves
+    # free for the wiring above it
     cut = {}
     opened = 0.0
     if args.open_bands:

@@ -104,7 +104,7 @@ def wire_shapes(wire):
 
 
 def check_band_wires(block):
-    # straps and their vias are the floorplan check's; here the signal wires and vias
+    # signal wires and vias only, since the floorplan check covers the straps
     die = box_um(block, block.getDieArea())
     bands = bands_of(die)
     units = block.getDbUnitsPerMicron()

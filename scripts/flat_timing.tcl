@@ -6,7 +6,7 @@ set sdc $::env(FLAT_SDC)
 set result $::env(FLAT_RESULT)
 set_thread_count $::env(FLAT_THREADS)
 
-# the corner's libraries; the SRAM has a typical view alone, derated in the constraints
+# the corner's libraries, with the SRAM's typical view derated in the constraints
 set kit [dict get {ss SS ff FF} $corner]
 foreach vt {L R SL} {
   foreach group [list AO_${vt}VT_${kit}_nldm_211120.lib.gz INVBUF_${vt}VT_${kit}_nldm_220122.lib.gz \
@@ -55,7 +55,7 @@ if {[dict get $top_source clocks] eq "propagated" && [dict get $lane_source cloc
 }
 
 # The port budgets count from the mean arrival of the propagated tree, so the constraints come
-# after the parasitics; the port loads that they set need the parasitics read again.
+# after the parasitics. The port loads that they set need the parasitics read again.
 read_sdc $sdc
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
@@ -112,7 +112,7 @@ proc store_cells {patterns} {
   return $found
 }
 
-# a register's data pin, or a macro's inputs but its clock: the chains' SI pins are another path
+# a register's data pin (the chain's SI pin is another path), or a macro's inputs but its clock
 proc data_pins {cells} {
   set found {}
   foreach cell $cells {

@@ -21,8 +21,8 @@ def pin_net(text, name, pin):
 
 
 def main():
-    # each line of the edit file reads INSTANCE PIN = INSTANCE PIN: the first pin is moved to the
-    # net of the second
+    # each line of the edit file, INSTANCE PIN = INSTANCE PIN, moves the first pin to the net of
+    # the second
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--edit", required=True)

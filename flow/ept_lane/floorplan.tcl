@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area * $placement_growth + $macro_area) / $utilization}]
 
-# a whole number of sites and an even number of rows, so that mirrored copies keep their rails;
-# rows 4 more than a multiple of 8 also keep the pins of copies flipped in y on the M4 tracks
+# A whole number of sites and an even number of rows keep the rails of mirrored copies. Rows 4
+# more than a multiple of 8 also keep the pins of copies flipped in y on the M4 tracks.
 set sites [expr {round($lane_width / $site_width)}]
 set width [expr {$sites * $site_width}]
 set rows [expr {8 * round(($core_area / $width / $row_height - 4) / 8.0) + 4}]

@@ -3,8 +3,8 @@ set extra_liberty_files {}
 
 # outline
 set utilization 0.64
-# as wide as the top's east arm needs: bank group E and the reorder buffer, four standing pairs
-# of SRAMs (16.72 + 12 + 16.72 um) back to back with 2 um between, and 2 um between the two groups
+# as wide as the top's east arm needs for group 1 and the reorder buffer, four standing pairs of
+# SRAMs (16.72 + 12 + 16.72 um) back to back with 2 um between pairs and between the two groups
 set lane_width 189.0
 # taps and the buffers of placement repair, as a share of the synthesized cells (flops at their
 # scan twins' size), from the first placement of the full lane

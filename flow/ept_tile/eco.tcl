@@ -99,11 +99,11 @@ foreach sram [instances_of fakeram_256x128] {
   }
 }
 
-# the ends that sign-off's extraction leaves short of setup or hold, with the flow's margins;
-# cells already placed stay where they are, so only the new and resized cells move
+# The ends that sign-off's extraction leaves short of setup or hold are repaired with the flow's
+# margins. Cells already placed stay where they are, so only the new and resized cells move.
 repair_setup_in_place $setup_margin
-# hold is repaired only where it misses its margin: padding ends that already meet it added 114
-# buffers, whose routes cost setup slack
+# Hold is repaired only where it misses its margin. Padding ends that already met it added 114
+# buffers, whose routes cost setup slack.
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }

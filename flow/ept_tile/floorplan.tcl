@@ -111,13 +111,13 @@ guide_instances bag_port {{^u_rob\.u_output_buffer\.}} \
 guide_instances memory_port {{^u_store\.u_mem_if\.(mem_req_|mem_link_ready|response_|credit_pulse)}} \
   [list [list [expr {$west_end + 10}] 0 [expr {$east_start - 10}] $port_reach]]
 
-# The output queue stays beside the reorder buffer's SRAMs, which it reads. Left free, the placer
-# drew it to the centre with the stations, and its capture from the SRAMs ran 230 um. It takes the
-# strips north and south of the SRAMs: in a region over them the placer filled the 12 um channels
-# with it, and the clock leaves there ran 60 um from the channel's mouth. The two stations stay
-# free: each is a two-entry stage with its own registered ready, so the placer may spread them
-# along the arm. Regions for them at fixed places (the centre's east side and the west arm's inner
-# end) left the queue's ready 150 um from the queue and missed setup by 112 ps.
+# The output queue stays in the strips north and south of the reorder buffer's SRAMs, which it
+# reads. Left free, the placer drew it to the centre with the stations, and its capture from the
+# SRAMs ran 230 um. In a region over the SRAMs it filled their 12 um channels, and the clock leaves
+# there ran 60 um from the channel's mouth. The two stations stay free, because each is a
+# two-entry stage with its own registered ready. Regions for them at fixed places (the centre's
+# east side and the west arm's inner end) left the queue's ready 150 um from the queue and missed
+# setup by 112 ps.
 set rob_left [expr {$width - $group_width - $site_width}]
 set rob_box [[lindex [sram_instances {u_rob.*}] 0] getBBox]
 set rob_bottom [ord::dbu_to_microns [$rob_box yMin]]
@@ -158,9 +158,8 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# supply grid: rails on M1 and M2 and straps on M5 and M6 in the arms, M7 straps between the bands
-# over the whole tile, M8 and M9 for the bumps, whose M9 straps are the tile's supply pins; the
-# lanes' M6 pins join the M7 straps
+# supply grid, whose M9 straps are the tile's supply pins and whose M7 straps between the bands
+# join the lanes' M6 pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

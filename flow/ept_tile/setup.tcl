@@ -40,10 +40,10 @@ set port_reach 20.0
 # repair after the tree: a margin on setup and hold for extraction, and for hold in flat timing
 set setup_margin 10
 set hold_margin 10
-# The top has over twice its cells' area free, so repair may pay more area for speed: 1 % of
-# the period is worth 20 % of cell area, and setup repair goes on closing the ends within reach
-# where the worst one stays missed. At the repair's own price the routed top ended 14.1 ps short
-# with 0.9 ns of total negative slack; at 20 the same floorplan ended 1.9 ps short on one end.
+# The top has over twice its cells' area free, so repair may pay more area for speed, at 20 % of
+# cell area for 1 % of the period. Setup repair also goes on closing the ends within reach where
+# the worst one stays missed. At the repair's own price the routed top ended 14.1 ps short with
+# 0.9 ns of total negative slack, and at 20 the same floorplan ended 1.9 ps short on one end.
 set repair_area_per_period 20
 
 # routing: a quarter of each layer's tracks is held back from the global route, and a tenth of M6,
