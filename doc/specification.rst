@@ -934,7 +934,15 @@ projection and 4 for pooling its result. Over the mix and four lanes that is
 6.2 at C = 16. The count puts projection in series with the reads, so it is an upper estimate. The
 bag output therefore binds at one bag every four cycles for C = 64, and C = 32 still meets the
 limit. The testbench's workload run measures the figure as ``cycles_per_bag`` over the steady
-state, between the 64th and the last 64 bags.
+state of its mixed part, between the 64th and the last 64 bags of that part.
+
+The projection rate is bounded as well: a lane projects a d-element row in 64·d/C cycles, 16 cycles
+for a 16-element row and 32 for a 32-element row at C = 64. After the mixed part the workload run
+drains the tile and sends 64 bags of eight 16-element rows, drains again and sends 64 bags of eight
+32-element rows. With all four lanes projecting, a lane's time for a row is four times the time
+between finished bags over the rows of those bags, taken at the ports over whole rounds of the
+lanes and 16 bags in from either end of each part. The run prints ``narrow_row_cycles_16`` and
+``narrow_row_cycles_32`` and fails when either exceeds 64·d/C.
 
 Reorder buffer and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

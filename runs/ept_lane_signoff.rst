@@ -55,3 +55,54 @@ output stations each have their own ready::
 The lock check was not applicable in that run only because the checkout stood outside the project
 folder; ``signoff lock`` in the project passes. The fourth run's layout, built on an ECO that had
 read sign-off's extraction of an earlier run, gave the same figures.
+
+
+Sixth run: the outline goal and the narrow-row rate
+---------------------------------------------------
+
+The locked limits now hold the lane's outline at freeze as a goal (die area 28,780 to 28,781 um2).
+The sixth run (commit ``bf14936`` on the layout of the clean build, with the testbench of the
+narrow-row check below not yet committed) passed 28 checks, the goal among them (28,781 um2), and
+failed only ``record``, since the two new bench figures were not yet in ``runs/signoff.csv``::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    FAIL  record       14 of 15 items passed, 0 s
+            fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_narrow_row_cycles_16, bench_narrow_row_cycles_32
+    figures: bench_cycles_per_bag=4 bench_narrow_row_cycles_16=16 bench_narrow_row_cycles_32=32 ... setup_slack_ns=0.032622 hold_slack_ns=0.014619
+
+Three control mutants of the lane had survived the earlier runs. The testbench's workload run now
+ends with 64 bags of eight 16-element rows and 64 bags of eight 32-element rows, each after a
+drain, and measures a lane's cycles for a row at the ports (``narrow_row_cycles_16`` 16.000 and
+``narrow_row_cycles_32`` 32.000 against 64·d/C = 16 and 32). The mutants check then catches 18 of
+20 control mutants (was 17) and 30 of 30 over all modules; the top's stays at 30 of 30 and 20 of
+20.
+
+============================================================== ================ =====================================
+Mutant                                                         Result           Reason
+============================================================== ================ =====================================
+101: ``grants == 3'd4`` inverted in the projection's           caught           a 16-element row takes 20 cycles
+``result_leaving``                                                              (``narrow_row_cycles_16`` 20.000)
+93: ``tag_read[STAGES-1]`` stuck at 1 in the reader's          survives,        differs only during a reset or after
+``beat_valid``                                                 proven           one shorter than 8 cycles, where it
+                                                               equivalent       writes row-buffer data that is
+                                                                                rewritten before any use
+110: ``releasing[slot_bank[s]]`` stuck at 0 in the reader's    survives,        a hot lookup waiting for a bank that
+``slot_free``                                                  shown different  a drain releases launches its read one
+                                                                                cycle later; results and order are
+                                                                                unchanged
+============================================================== ================ =====================================
+
+``scripts/prove_mutant.py`` applies a patch from ``tests/cases/mutants/`` to a copy of the lane and
+compares the copy with the lane in a miter, both from a start of zeros, the lane held in reset for
+its first 16 cycles and every later reset at least 16 cycles long (the specification's minimum is
+96). For mutant 93 the proof closed in about 6 minutes (latch correspondence, then property-directed
+reachability); with resets of only 2 cycles the same flow finds a difference at step 4, so the miter
+sees the mutation. Two parts of that proof rest on reading the RTL rather than on the tool:
+``res_data`` is left out of the comparison, since only the datapath drives it and equal
+``row_landed`` and ``x_read`` registers make it equal, and the returned data word is one free bit
+copied to all 128, since each data bit takes its own path through the row buffer. With the full
+word the proof had not finished after 30 minutes and was stopped (undecided). For mutant 110 the
+proof was stopped undecided after 29 minutes; a bounded run with hot lookups only found a 31-step
+trace (16 steps in reset) in which the lane drives ``st_req_valid`` one cycle later. Catching it
+would take a check of the hot-row rate at bag switches or of the lane's port timing, which the
+bench does not have; it stays a listed survivor.

@@ -19,6 +19,12 @@ module ept_tile_tb;
   localparam int ROB_SLOTS = 128;
   localparam int HBM_DRAIN = 40;
   localparam int FIGURE_SKIP = 64;
+  localparam int LANES = 4;
+  // mac columns of a lane, the default of the lane's parameter, which the bench cannot read
+  localparam int COLUMNS = 64;
+  localparam int NARROW_SKIP = 16;
+  localparam int NARROW_WINDOW = 16;
+  localparam int SECTIONS = 8;
   localparam int MAX_FAILURES = 10;
   localparam real REG_PERIOD_NS = 4.0;
   localparam real REG_OFFSET_NS = 1.237;
@@ -146,6 +152,12 @@ module ept_tile_tb;
   int           max_in_flight = 0;
   int           bags_taken = 0;
   longint       bag_done_cycle [BAG_DEPTH + 1];
+  int           bags_requested = 0;
+  int           bag_rows = 0;
+  int           bag_width = 0;
+  int           request_rows [BAG_DEPTH + 1];
+  int           request_width [BAG_DEPTH + 1];
+  int           section_end [SECTIONS];
   int           request_beats = 0;
   bit           hold_pending = 1'b0;
   logic [255:0] hold_data = '0;
@@ -456,8 +468,72 @@ module ept_tile_tb;
     offer_valid = 1'b0;
   endtask
 
-  task automatic finish_run();
+  // the first section of the workload run is the mixed workload, and each later section ends at a drain
+  task automatic measure_workload();
     longint span;
+    int first;
+    int last;
+    bit measured_16;
+    bit measured_32;
+    if (main_resets != 1) begin
+      fail("a main reset in the workload run would lose bags that the figures count");
+      return;
+    end
+    last = drains > 0 ? section_end[0] : bags_taken;
+    if (last <= 2 * FIGURE_SKIP || last > BAG_DEPTH) begin
+      fail($sformatf("%0d bags are too few to measure throughput", last));
+    end else begin
+      span = bag_done_cycle[last - FIGURE_SKIP] - bag_done_cycle[FIGURE_SKIP];
+      $display("FIGURE cycles_per_bag %.3f", real'(span) / real'(last - 2 * FIGURE_SKIP));
+    end
+    measured_16 = 1'b0;
+    measured_32 = 1'b0;
+    for (int k = 1; k <= drains && k < SECTIONS; k++) begin
+      first = section_end[k - 1] + 1;
+      last = k < drains ? section_end[k] : bags_taken;
+      if (first <= last && last <= BAG_DEPTH && request_width[first] != 0) begin
+        measure_narrow(first, last, request_width[first]);
+        measured_16 |= request_width[first] == 16;
+        measured_32 |= request_width[first] == 32;
+      end
+    end
+    if (!measured_16 || !measured_32) begin
+      fail("the workload run has no section of 16-element rows or none of 32-element rows");
+    end
+  endtask
+
+  // every lane projects throughout the window, so the tile finishes LANES rows in the time that one
+  // lane takes for a row; the window spans whole rounds of the lanes
+  task automatic measure_narrow(input int first, input int last, input int width);
+    int from;
+    int to;
+    int rows;
+    real figure;
+    real limit;
+    from = first - 1 + NARROW_SKIP;
+    to = last - NARROW_SKIP;
+    to = from + (to - from) / LANES * LANES;
+    if (to - from < NARROW_WINDOW) begin
+      fail($sformatf("%0d bags of %0d-element rows are too few to measure their rate", last - first + 1, width));
+      return;
+    end
+    rows = 0;
+    for (int b = from + 1; b <= to; b++) begin
+      if (request_width[b] != width) begin
+        fail($sformatf("bag %0d lies among bags of %0d-element rows but holds other lookups", b, width));
+        return;
+      end
+      rows += request_rows[b];
+    end
+    figure = real'(LANES) * real'(bag_done_cycle[to] - bag_done_cycle[from]) / real'(rows);
+    limit = 64.0 * real'(width) / real'(COLUMNS);
+    $display("FIGURE narrow_row_cycles_%0d %.3f", width, figure);
+    if (figure > limit) begin
+      fail($sformatf("a lane takes %.3f cycles for a %0d-element row, more than %.0f", figure, width, limit));
+    end
+  endtask
+
+  task automatic finish_run();
     draining = 1'b1;
     while (!(expect_index >= beat_total && register_idle())) begin
       next_cycle();
@@ -478,12 +554,7 @@ module ept_tile_tb;
     $display("summary: %0d bags, %0d request beats, %0d register accesses, %0d memory requests, %0d cycles",
              bags_taken, request_beats, reg_done, model_requests, cycle);
     if (test == "workload") begin
-      if (bags_taken <= 2 * FIGURE_SKIP) begin
-        fail($sformatf("%0d bags are too few to measure throughput", bags_taken));
-      end else begin
-        span = bag_done_cycle[bags_taken - FIGURE_SKIP] - bag_done_cycle[FIGURE_SKIP];
-        $display("FIGURE cycles_per_bag %.3f", real'(span) / real'(bags_taken - 2 * FIGURE_SKIP));
-      end
+      measure_workload();
     end
     if (failures + model_failures > 0) begin
       $display("BENCH FAIL: %0d failures", failures + model_failures);
@@ -538,6 +609,9 @@ module ept_tile_tb;
             next_cycle();
           end
           draining = 1'b0;
+          if (drains < SECTIONS) begin
+            section_end[drains] = bags_taken;
+          end
           drains++;
         end
         OP_RESET: begin
@@ -585,6 +659,18 @@ module ept_tile_tb;
     idle_data <= {$urandom, $urandom, $urandom, $urandom};
   end
 
+  // a bag's width is that of its narrow rows, or 0 unless they all have one
+  task automatic note_width(input logic [1:0] tier);
+    int width;
+    width = tier == 2'd1 ? 32 : tier == 2'd2 ? 16 : 0;
+    if (bag_rows == 0) begin
+      bag_width = width;
+    end else if (bag_width != width) begin
+      bag_width = 0;
+    end
+    bag_rows++;
+  endtask
+
   task automatic note_request_beat(input logic [127:0] data);
     request_beats++;
     for (int s = 0; s < 4; s++) begin
@@ -597,10 +683,17 @@ module ept_tile_tb;
         if (in_flight > max_in_flight) begin
           max_in_flight = in_flight;
         end
+        bag_rows = 0;
       end
+      note_width(data[32 * s + 24 +: 2]);
       if (data[32 * s + 30]) begin
         bag_open = 1'b0;
         segment_bags++;
+        bags_requested++;
+        if (bags_requested <= BAG_DEPTH) begin
+          request_rows[bags_requested] = bag_rows;
+          request_width[bags_requested] = bag_width;
+        end
       end
     end
     if (in_flight > ROB_SLOTS + 4) begin

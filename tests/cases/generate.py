@@ -261,6 +261,13 @@ def workload(output):
         run.random.shuffle(bag)
         bags.append(bag)
     run.send(bags)
+    run.drain()
+
+    # bags of eight narrow rows of one width, enough to keep the projection engine of every lane busy
+    run.narrow_table(9, NARROW_32, 1, run.random.randint(-8, 7), 0x5000, range(64))
+    for table, tier in ((8, NARROW_16), (9, NARROW_32)):
+        run.send([[run.narrow_lookup(table, tier) for _ in range(8)] for _ in range(64)])
+        run.drain()
     run.finish()
 
 
