@@ -100,7 +100,7 @@ FLOORPLAN_INPUTS_ept_tile := build/ept_lane/ept_lane.lef build/ept_lane/ept_lane
 build/ept_lane/abstract.sdc: constraints/ept_lane.func.sdc
 	grep -v set_driving_cell $< > $@
 
-build/ept_lane/ept_lane_%.lib: build/ept_lane/final.odb build/ept_lane/abstract.sdc flow/abstract.tcl scripts/abstract_shapes.py
+build/ept_lane/ept_lane_%.lib: build/ept_lane/final.odb build/ept_lane/final.gds build/ept_lane/abstract.sdc flow/abstract.tcl scripts/abstract_shapes.py
 	FLOW_CORNER=$* $(call layout,ept_lane,abstract_$*,flow/abstract.tcl)
 
 build/ept_lane/ept_lane.lef: build/ept_lane/ept_lane_SS.lib
@@ -109,7 +109,7 @@ build/ept_lane/ept_lane.lef: build/ept_lane/ept_lane_SS.lib
 build/ept_tile/abstract.sdc: constraints/ept_tile.func.sdc
 	grep -v set_driving_cell $< > $@
 
-build/ept_tile/ept_tile_%.lib: build/ept_tile/final.odb build/ept_tile/abstract.sdc flow/abstract.tcl scripts/abstract_shapes.py
+build/ept_tile/ept_tile_%.lib: build/ept_tile/final.odb build/ept_tile/final.gds build/ept_tile/abstract.sdc flow/abstract.tcl scripts/abstract_shapes.py
 	FLOW_CORNER=$* $(call layout,ept_tile,abstract_$*,flow/abstract.tcl)
 
 build/ept_tile/ept_tile.lef: build/ept_tile/ept_tile_SS.lib

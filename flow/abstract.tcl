@@ -24,11 +24,14 @@ if {$corner eq "SS"} {
   write_block_abstract $build/$level.drawn.lef
 
   # The block's own wire at each pin joins the pin, since a rule checker reads obstruction over a
-  # pin as foreign metal in the keep-out of the pin's end. A level with the chip network's bands
+  # pin as foreign metal in the keep-out of the pin's end. The written abstract has no cut layer,
+  # so the block's vias within the edge band join the obstruction from its layout, and the top's
+  # router keeps its own vias at the pins clear of them. A level with the chip network's bands
   # leaves them open in its obstruction, as its wiring does.
-  set edits {}
+  set cut_layers {V2:25 V3:35 V4:45 V5:55 V6:65 V7:75 V8:85}
+  set edits [list --cuts $build/final.gds --cut-layers {*}$cut_layers]
   if {[info exists network_band]} {
-    set edits [list --open-bands M7 $network_pitch $network_band]
+    lappend edits --open-bands M7 $network_pitch $network_band
   }
-  puts [exec python3 scripts/abstract_shapes.py {*}$edits $build/$level.drawn.lef $build/$level.lef]
+  puts [exec python3 scripts/abstract_shapes.py $build/$level.drawn.lef $build/$level.lef {*}$edits]
 }

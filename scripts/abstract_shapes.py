@@ -23,6 +23,9 @@ def main():
     parser.add_argument("--band", type=float, default=3.0, help="edge detail in um")
     parser.add_argument("--open-bands", nargs=3, metavar=("LAYER", "PITCH", "WIDTH"),
                         help="bands from the west edge on this pitch, in um, kept free of obstruction")
+    parser.add_argument("--cuts", metavar="GDS", help="the block's layout, whose cuts in the edge band join the obstruction")
+    parser.add_argument("--cut-layers", nargs="+", default=[], metavar="NAME:LAYER",
+                        help="cut layers by LEF name and GDS layer number")
     args = parser.parse_args()
 
     lines = open(args.source).read().splitlines()
@@ -40,9 +43,11 @@ def main():
         sys.exit("abstract_shapes: no OBS section")
     obstruction = {}
     layer = None
+    obstruction_end = None
     for number in range(obstruction_start + 1, len(lines)):
         words = lines[number].split()
         if words and words[0] == "END":
+            obstruction_end = number
             break
         if words and words[0] == "LAYER":
             layer = words[1]
@@ -132,10 +137,47 @@ def main():
         if not obstruction.get(band_layer):
             sys.exit(f"abstract_shapes: no obstruction on {band_layer}")
 
+    # The abstract draws no cut layer, so the top's router could set a via beside the block's own
+    # via at a pin closer than the cut spacing. The block's cuts within the edge band join the
+    # obstruction.
+    cut_lines = []
+    cut_counts = {}
+    if args.cuts:
+        if not args.cut_layers or obstruction_end is None:
+            sys.exit("abstract_shapes: --cuts needs --cut-layers and an OBS section with its END")
+        import klayout.db
+        layout = klayout.db.Layout()
+        layout.read(args.cuts)
+        macro = next(re.match(r"MACRO (\S+)", line).group(1) for line in lines if line.startswith("MACRO "))
+        cell = layout.cell(macro)
+        if cell is None:
+            sys.exit(f"abstract_shapes: {args.cuts} holds no cell {macro}")
+        for entry in args.cut_layers:
+            name, number = entry.split(":")
+            index = layout.find_layer(int(number), 0)
+            cut_counts[name] = 0
+            if index is None:
+                continue
+            shapes = cell.begin_shapes_rec(index)
+            rects = []
+            while not shapes.at_end():
+                box = shapes.shape().dbbox().transformed(shapes.dtrans())
+                centre_x = (box.left + box.right) / 2
+                centre_y = (box.bottom + box.top) / 2
+                if min(centre_x, centre_y, width - centre_x, height - centre_y) < args.band:
+                    rects.append((box.left, box.bottom, box.right, box.top))
+                shapes.next()
+            if rects:
+                cut_lines.append(f"    LAYER {name} ;")
+                cut_lines.extend(f"     RECT  {' '.join(f'{value:g}' for value in rect)} ;" for rect in sorted(set(rects)))
+                cut_counts[name] = len(set(rects))
+
     output = []
     for number, line in enumerate(lines):
         if number in moved:
             continue
+        if number == obstruction_end:
+            output.extend(cut_lines)
         if number in cut:
             output.extend(cut[number])
         else:
@@ -145,6 +187,8 @@ def main():
         handle.write("\n".join(output) + "\n")
     print(f"abstract_shapes: {pins_grown} of {pins_seen} signal pins took {len(moved)} "
           f"obstruction rectangles")
+    if args.cuts:
+        print("abstract_shapes: cuts in the edge band " + ", ".join(f"{name} {count}" for name, count in cut_counts.items()))
     if args.open_bands:
         print(f"abstract_shapes: {opened:.0f} um2 of {args.open_bands[0]} obstruction opened in "
               f"{len(cut)} rectangles")
