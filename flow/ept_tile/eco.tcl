@@ -52,6 +52,41 @@ if {[llength $chained] > 0} {
   }
 }
 
+# Hold repair at placement and again on extracted wires left up to four hold buffers on some
+# ports' paths (the memory request's registers), which their hold no longer needs: one such
+# output kept 67 ps of hold at FF and 10 ps of setup at SS. Flat timing reads the ports' budgets
+# from a mean clock arrival that takes in the lanes' registers, which moved that output's setup
+# by 21 ps and an input's hold by 10 ps. On each end within trim_margin of setup, the hold
+# buffers of its path are taken out one at a time, each as a trial kept while the end's setup
+# improves, its own hold keeps trim_hold and the worst hold keeps its margin.
+set trim_margin 40
+set trim_hold 25
+set trimmed 0
+foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $trim_margin] {
+  set endpoint [get_property $end endpoint]
+  set holds {}
+  foreach pin [[$end path] pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[string match hold* $cell] && [get_property $pin direction] eq "output" && $cell ni $holds} {
+      lappend holds $cell
+    }
+  }
+  foreach cell $holds {
+    set before [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+    begin_try
+    remove_buffers $cell
+    set after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -to $endpoint -path_delay min] 0] slack]
+    if {$after > $before && $hold >= $trim_hold && [sta::worst_slack -min] >= $hold_margin} {
+      end_try 1
+      incr trimmed
+    } else {
+      end_try 0
+    }
+  }
+}
+puts "eco: $trimmed hold buffers taken off late ends"
+
 # An SRAM whose inputs miss setup while its reads have far more to spare is clocked a little
 # later: its clock buffer takes a smaller size. The reorder buffer's write data from the centre
 # missed by under 2 ps on a top whose reads from those SRAMs had 70 ps or more. Each size is a
