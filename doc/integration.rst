@@ -562,7 +562,7 @@ those that start inside it. ``make budget-table`` writes ``build/checks/budget_t
 one row for each port group and direction, giving its budget and the slack of each lane at SS and
 FF in both modes. It fails when a port group has no timed path, and when a slack is negative.
 The table is committed as ``runs/ept_lane_budgets.csv``. Its first line names the run, which is
-flat timing of the routed levels of the clean clone of ``c9f3da8``.
+flat timing of the routed levels as commit ``7be3664`` builds them.
 
 .. list-table:: Worst slack of each port group over the four lanes, functional mode
    :header-rows: 1
@@ -578,68 +578,68 @@ flat timing of the routed levels of the clean clone of ``c9f3da8``.
      - input
      - 33
      - 300 ps
-     - 25.0 ps (R180)
-     - 69.0 ps (R0)
+     - 41.0 ps (R180)
+     - 58.9 ps (MX)
    * - ``lkp_credit``
      - output
      - 1
      - 167 ps
-     - 150.2 ps (MY)
-     - 34.9 ps (R0)
+     - 108.2 ps (MY)
+     - 45.8 ps (R0)
    * - ``stg_*``
      - input
      - 20
      - 300 ps
-     - 117.0 ps (MY)
-     - 58.7 ps (MY)
+     - 107.0 ps (MY)
+     - 60.4 ps (MX)
    * - ``st_phase``, ``st_rsp_*``
      - input
      - 132
      - 300 ps
-     - 79.2 ps (R0)
-     - 68.2 ps (R180)
+     - 41.5 ps (MY)
+     - 80.5 ps (MX)
    * - ``st_req_*``
      - output
      - 12
      - 167 ps
-     - 106.4 ps (MY)
-     - 41.9 ps (R180)
+     - 105.2 ps (MY)
+     - 36.6 ps (R0)
    * - ``res_credit``
      - input
      - 1
      - 300 ps
-     - 209.4 ps (MY)
-     - 84.3 ps (R0)
+     - 126.1 ps (MY)
+     - 100.1 ps (MX)
    * - ``res_valid``, ``res_data``, ``res_bag``, ``res_word``
      - output
      - 139
      - 167 ps
-     - 35.1 ps (R0)
-     - 36.3 ps (R0)
+     - 40.6 ps (MX)
+     - 35.6 ps (MY)
    * - ``wgt_*``
      - input
      - 45
      - 300 ps
-     - 28.6 ps (R180)
-     - 116.9 ps (R0)
+     - 14.9 ps (R180)
+     - 110.5 ps (R0)
    * - ``scan_en``, ``scan_in``
      - input
      - 9
      - 300 ps
-     - 91.7 ps (R180)
-     - 130.7 ps (MY)
+     - 94.1 ps (R180)
+     - 154.8 ps (R0)
    * - ``scan_out``
      - output
      - 8
      - 167 ps
-     - 94.4 ps (MX)
-     - 121.6 ps (R0)
+     - 125.5 ps (R180)
+     - 62.2 ps (R0)
    * - ``rst_n``
      - input
      - 1
      - 300 ps
-     - 95.0 ps (R0)
-     - 162.5 ps (MX)
+     - 58.1 ps (R180)
+     - 168.6 ps (MY)
 
 The slack is that of the whole path across the boundary, with both levels' clock trees
 propagated. Hold is closer at FF than at SS for every group. In the shift mode every group has at
@@ -657,7 +657,7 @@ testbench shows the latency.
 
 ``make bank-table`` writes ``build/checks/bank_table.csv`` from the functional sessions at SS and
 FF, and it is committed as ``runs/ept_tile_bank_table.csv``, whose first line names the run (flat
-timing of the routed levels of the clean clone of ``c9f3da8``). A row gives, for one lane, one
+timing of the routed levels as commit ``7be3664`` builds them). A row gives, for one lane, one
 bank and one stage (edges 0-1 to 6-7), the worst setup and hold slack at SS and at FF of every
 path of that stage, with the start and end of the worst setup path at SS and of the worst hold
 path at FF. A stage that does not depend on the bank, such as the lane's request register to its

@@ -220,3 +220,54 @@ repair after the tree        105,500   15,443      2,334 hold buffers, 373 outpu
 repair on extracted wires    108,825   15,911      3,287 hold buffers
 ECO                          108,825   15,911      one clock buffer resized
 ============================ ========= =========== ==============================================
+
+
+Vias at the lane pins and surplus hold buffers
+----------------------------------------------
+
+Sign-off of run C (abandoned at its DRC check, which ran first) found 20 V4 spacing errors
+(``V4.S.1-2-3``, at y 261.384 and 152.232 um), where no earlier layout had any. At (318.636,
+261.396) the merged GDS held the top's V4 at 0 to 24 nm inside lane 1's edge and the lane's own V4
+at 48 to 72 nm, 24 nm apart against the rule's 33 nm: the abstract as the layout tool writes it
+has no cut layer, so the top's router did not see the lane's vias. Run C had only moved where the
+router entered the pins. The abstract step now adds the block's cuts on V2 to V8 within the 3 um
+edge band to the obstruction, read from the block's GDS (run D). Counting top cuts within 40 nm of
+a lane cut on the same layer within 0.5 um of the lanes' inner edges:
+
+===== ========= =========
+Cut   Run C     Run D
+===== ========= =========
+V2    12        4
+V3    100       35
+V4    92        0
+V5    0         0
+===== ========= =========
+
+The pairs left on V2 and V3 stand 36 nm apart or more, and sign-off's DRC of run C flagged none.
+
+Flat timing of run D (``make flat-timing``) then missed setup by 10.78 ps at SS on 23 endpoints,
+all but one the memory request outputs, which the router's extraction read at +10.4 ps. Flat
+timing reads the same constraints, but the mean clock arrival that the port budgets count from
+takes in the lanes' registers there, and it moved these outputs' required time by 21 ps. The
+path from ``u_store.u_mem_if.mem_req_addr[21]`` to its port carried four hold buffers (117 ps at
+SS) and kept 66.7 ps of hold at FF: hold repair at placement and again on extracted wires had
+padded it against clock arrivals that the routed tree no longer has. The ECO stage now takes the
+hold buffers off the paths of ends within 40 ps of setup, one at a time as trials, kept while the
+end's setup improves, its own hold keeps 25 ps and the worst hold its margin (run E, commit
+``7be3664``). The 25 ps leave room for the flat view: a first version that kept only the worst
+hold at its margin took 311 buffers off and left flat hold at FF at +3.21 ps on the memory link's
+credit input.
+
+======================================== ========== ========== ========== ========== ==========
+Run                                      Setup      Hold       Flat       Flat       Router DRC
+                                         (router)   (router)   setup SS   hold FF
+======================================== ========== ========== ========== ========== ==========
+D: cuts in the abstract (``657578e``)    +10.4 ps   +13.0 ps   -10.78 ps  +12.99 ps  0
+E: as D, 233 hold buffers off late ends  +10.5 ps   +13.0 ps   +10.52 ps  +12.99 ps  0
+======================================== ========== ========== ========== ========== ==========
+
+The worst 50 setup ends of run E on the router's extraction lie between +10.5 and +21.1 ps: 34
+reorder SRAM write data from the scheduler's data-lane registers, 12 captures of the output queue
+into the centre station, three lane weight inputs of lane 3 and one row-store SRAM address. The
+memory request outputs left that list. The margin rests on the reorder SRAMs' late clock, on the
+repair price of 20 % area for 1 % of the period and on the ECO stage's trials.

@@ -30,3 +30,5 @@ tile_signoff_clean_c9f3da8,ept_tile,sign-off,0.0067,0.0,0.0124,360,0,159974,runs
 tile_leaf_diameter_20,ept_tile,clock tree,,,,,,,runs/ept_tile_route.rst
 tile_queue_strips,ept_tile,final,-0.0433,-0.334,0.0128,,0,159563,runs/ept_tile_route.rst
 tile_queue_strips_late_rob_srams,ept_tile,final,0.0104,0.0,0.0100,,0,159559,runs/ept_tile_route.rst
+tile_abstract_cuts,ept_tile,final,0.0104,0.0,0.0130,,0,159636,runs/ept_tile_route.rst
+tile_eco_hold_trim,ept_tile,final,0.0105,0.0,0.0130,,0,159618,runs/ept_tile_route.rst
