@@ -17,6 +17,9 @@ technology = db.Technology()
 technology.load(arguments.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in arguments.lef]
+# only the LEF files named here: the DEF's folder also holds the level's own abstracts, whose
+# macro would clash with the cell of the same name
+options.lefdef_config.read_lef_with_def = False
 
 # the routed layout: wires, vias, pins and the placed cells, whose LEF views are dropped below
 layout = db.Layout()
