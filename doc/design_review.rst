@@ -151,7 +151,8 @@ routed top's timing. Bench runs are named by their plusargs and belong to the to
        input or up to 14,000 cells.
      - minor
      - The top's estimate counts them, and the pair channels leave room for them.
-     - the top's cell count: 69,701 synthesized, 2.5 times the estimate, within the ceiling
+     - the top's cell count: 71,756 synthesized, 2.6 times the estimate, within the ceiling;
+       6,461 hold buffers after the ECO stage (*Top: first routes*)
    * - R19
      - The longest store hop is about 280 um, not 250 um, and the lanes need about 3.2 cycles per
        bag at C = 64, not 2.75.

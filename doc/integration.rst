@@ -9,11 +9,10 @@ the centre between them. The chip connects the tile's ports to the sequencer, th
 HBM controller's port for its pseudo-channel and the register initiator, supplies it from
 micro-bumps, and routes its network over the tile on the M7 tracks that the tile leaves free.
 
-The design is not signed off. Its open items, and the checks that passed, are listed in the README
-and in *Top sign-off*, section Clean build. Unless a table names another run, every figure in this
-document comes from that run, in which a clean clone of commit ``c9f3da8`` built both levels to
-GDS and ran ``make signoff SIGNOFF_FLAGS=--record``. The figures of both levels' sign-off stand in
-``runs/signoff.csv``. Figures that rest on the SRAMs' typical-only model or on their stated power
+The design is not yet signed off: the clean-checkout run of the whole sign-off remains. Unless a
+table names another run, figures in this document come from the sign-off runs recorded in *Lane
+sign-off* and *Top sign-off* and from the project's checks on the layouts that commit ``7be3664``
+builds, and the figures of both levels' sign-off stand in ``runs/signoff.csv``. Figures that rest on the SRAMs' typical-only model or on their stated power
 are marked as estimates.
 
 
@@ -280,8 +279,8 @@ to its cells.
    * - top
      - 2.4%
      - 1.64%
-     - 2.05%
-     - at the pins of ``u_lane3`` (VDD) and ``u_lane2`` (VSS, 14.3 mV)
+     - 2.06%
+     - 11.5 mV on VDD, 14.4 mV on VSS
    * - lane
      - 0.6%
      - 0.32%
@@ -290,7 +289,7 @@ to its cells.
    * - both, added
      - 3%
      - 1.96%
-     - 2.45%
+     - 2.46%
      -
 
 The drops use the activity of the workload run. They are estimates, because each active SRAM is
@@ -308,14 +307,15 @@ Power
      - Power
      - Conditions
    * - lane
-     - 76.6 mW
+     - 76.9 mW
      - TT, functional mode, activity of the testbench's workload run at 667 ps
    * - tile
-     - 515.0 mW
-     - the same, with each lane counted at the 76.6 mW of its own run
+     - 515.7 mW
+     - the same, with each lane counted at the 76.9 mW of its own run
 
 The workload is a sustained stream of two-lookup bags at one bag every four cycles, as
-*Kaleidoscope-EPT specification*, section Throughput, describes. Its activity comes from a run
+*Kaleidoscope-EPT specification*, section Throughput, describes, followed by its two sections of
+narrow rows. Its activity comes from a run
 without cell delays, so glitch power is left out. The SRAMs count only what their Liberty view and
 the 2.5 mW per active macro state, so both figures are estimates.
 

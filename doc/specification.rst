@@ -1082,8 +1082,9 @@ notices, which only the testbench exercises.
 Status
 ------
 
-Both levels are routed to GDS by the committed flow, from a clean checkout. The lane is signed off.
-The top meets setup and hold at sign-off and passes every check but two, clock-pin slew at the
-output queue's registers and sign-off's end-of-line rule check at the lanes' pins, which stand open.
-The run records and the README give the figures and what is open. Paths that touch an SRAM rest on
+Both levels are routed to GDS by the committed flow, from a clean checkout. The lane's sign-off
+passes. The top's sign-off of the layout that a clean checkout builds passes every check, the
+clock-pin slew and the rule check at the lanes' pins included, and flat timing across both levels
+meets setup and hold. One clean-checkout run of the whole sign-off remains before the tile is
+signed off. The run records and the README give the figures and what is open. Paths that touch an SRAM rest on
 its typical-only view and are estimates.

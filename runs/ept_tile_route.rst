@@ -183,7 +183,7 @@ extraction after the ECO stage.
 =================================================== ============ ========== ======== ========= ==========
 Run                                                 Clock slew   Setup      TNS      Hold      Router DRC
 =================================================== ============ ========== ======== ========= ==========
-A: leaves of at most 20 um, queue region as before  135.5 ps     stopped after the tree
+A: leaves of at most 20 um, queue region as before  135.5 ps     not routed
                                                     (estimate)
 B: as A, queue in strips north and south of SRAMs   37.8 ps      -43.3 ps   -0.33 ns +12.8 ps  0
 C: as B, reorder SRAMs clocked three buffers later  37.8 ps      +10.4 ps   0        +10.0 ps  0
@@ -205,8 +205,8 @@ their reads had over 100 ps to spare. Setup then closed at +10.4 ps (the ECO sta
 last buffer to BUFx4f for another 1.2 ps), with the SRAMs at read 89 to 173 ps, write 11 to 17 ps
 and hold 15 to 23 ps of slack on the router's extraction. Run C is commit ``f700d2b``.
 
-The top's cells by stage in run C, counted from each stage's DEF without fill and tap cells, with
-area from the cells' LEF sizes:
+The top's cells by stage, counted from each stage's DEF without fill and tap cells, with area
+from the cells' LEF sizes, for run E below (commit ``7be3664``, the layout of the last sign-off run):
 
 ============================ ========= =========== ==============================================
 Stage                        Cells     Area (um2)  Added
@@ -217,8 +217,9 @@ placement with its repair    100,690   14,881      28,102 buffers and 1,149 rema
                                                    of the period, 435 load buffers
 clock tree                   101,307   15,055      617 clock buffers
 repair after the tree        105,500   15,443      2,334 hold buffers, 373 output buffers
-repair on extracted wires    108,825   15,911      3,287 hold buffers
-ECO                          108,825   15,911      one clock buffer resized
+repair on extracted wires    109,886   15,988      4,356 hold buffers
+ECO                          109,653   15,970      233 hold buffers taken off, one clock buffer
+                                                   resized
 ============================ ========= =========== ==============================================
 
 

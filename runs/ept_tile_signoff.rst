@@ -69,3 +69,59 @@ lane's inner-edge pin, between the net and the lane's abstract. The router's che
 violation and the kit's DRC deck passed on the merged GDS. Whether the keep-out should apply to a
 lane pin of the same net was not settled in this run; the item stands in ``signoff/pending``.
 
+
+
+Third run: the clock leaves, the lane pins and their vias
+---------------------------------------------------------
+
+The top was rebuilt with the output queue in the strips beside the reorder SRAMs, leaves of at
+most 20 um, the reorder SRAMs clocked three buffers late, the lane abstract with each pin's own
+wire joined to it and the lane's cuts in its edge band, and the ECO stage's hold trim
+(``runs/ept_tile_route.rst``, runs C to E). A clean clone of commit ``7be3664`` builds the same
+layouts: its DEF files are byte for byte those of this run and its GDS files have the same
+geometry (KLayout's layout diff). The sign-off command ran on that layout with ``--record``, in a
+checkout of ``7be3664`` outside the project folder (so the lock check was not applicable)::
+
+    SIGNOFF FAIL ept_tile (not signed off): 25 passed; failed: routing, clocks, levels
+    figures: ... cell_area_um2=15970 wire_length_um=1.264e+06 power_mw=207.88 period_ns=0.667
+             setup_slack_ns=0.005831 hold_slack_ns=0.012264 timed_endpoints=87884 ...
+    FAIL  clocks   16 of 17 items passed
+            fail pending/slew/*: nothing fails under the pending row ept_tile:clocks:slew/*: remove the row
+    FAIL  routing  6 of 7 items passed
+            fail pending/rules/*: nothing fails under the pending row ept_tile:routing:rules/*: remove the row
+    FAIL  levels   0 of 1 items passed
+            fail ept_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  drc      3 of 3 items passed
+            note: the deck ran on 412 of the die's 2058 windows; --seed draws others
+
+Clock-pin slew and the routing rules at the lane pins now pass: both checks failed only on their
+``signoff/pending`` rows, under which nothing failed any more, and the rows are removed. DRC
+passed; run C's sign-off had found 20 V4 spacing errors at the lane pins, which the abstract's
+cuts removed. Setup is +5.8 ps at SS, on the output queue's capture into the centre station
+(``u_rob.u_queue.read_pointer[0]`` to ``u_rob.u_station_centre.out_data[190]``), where the
+router's extraction read +21.1 ps; the reorder SRAMs' write data follow at +11.5 ps (router
++10.5 ps). Hold is +12.3 ps at FF.
+
+The levels check failed because the lane's GDS had been merged again after the lane's sign-off
+(same geometry, a new time stamp in the file), so no lane run had judged that file. The power
+(207.9 mW) and the static drop (1.16% on VDD, 1.38% on VSS) of this run leave out the lanes'
+power: the lane's own run stood in another folder, and the four lanes were counted at 0 mW.
+
+Three runs followed on the same layouts. The lane's sign-off on the merged GDS gave ``SIGNOFF PASS
+ept_lane: 28 passed``. The top's ``power``, ``ir`` and ``levels`` checks alone, beside that lane
+run, then passed with each lane at its run's 76.94 mW::
+
+    PASS  power        4 of 4 items passed      note: each ept_lane counts with the 76.94 mW of its own run
+    PASS  ir           2 of 2 items passed      (1.64% on VDD, 2.06% on VSS; with the lane's, 1.96% and 2.46%)
+    PASS  levels       1 of 1 items passed
+    figures: power_mw=515.65
+
+The top's ``clocks`` and ``routing`` checks alone, with both rows taken out of ``signoff/pending``,
+gave ``PASS  clocks  16 of 16`` (worst clock-pin slew 28.7 ps at TT in the full run).
+Its ``routing`` check had not finished when this record was written.
+
+The project's checks ran on the same layouts: equivalence, the scan shift, the four-state reset
+run, flat timing (setup +10.52 ps at SS, hold +12.99 ps at FF), the bank table (448 of 448
+stages), the lane budgets table (worst setup +14.9 ps on the ``wgt_`` inputs of the R180 lane) and
+the targets check all passed. No single clean-checkout run of ``make signoff`` has yet given
+``SIGNOFF PASS`` at both levels, which sign-off asks for.

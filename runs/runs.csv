@@ -32,3 +32,5 @@ tile_queue_strips,ept_tile,final,-0.0433,-0.334,0.0128,,0,159563,runs/ept_tile_r
 tile_queue_strips_late_rob_srams,ept_tile,final,0.0104,0.0,0.0100,,0,159559,runs/ept_tile_route.rst
 tile_abstract_cuts,ept_tile,final,0.0104,0.0,0.0130,,0,159636,runs/ept_tile_route.rst
 tile_eco_hold_trim,ept_tile,final,0.0105,0.0,0.0130,,0,159618,runs/ept_tile_route.rst
+tile_signoff_7be3664,ept_tile,sign-off,0.0058,0.0,0.0123,,0,159618,runs/ept_tile_signoff.rst
+lane_signoff_657578e,ept_lane,sign-off,0.0326,0.0,0.0146,,0,,runs/ept_lane_signoff.rst
