@@ -117,8 +117,15 @@ run, then passed with each lane at its run's 76.94 mW::
     figures: power_mw=515.65
 
 The top's ``clocks`` and ``routing`` checks alone, with both rows taken out of ``signoff/pending``,
-gave ``PASS  clocks  16 of 16`` (worst clock-pin slew 28.7 ps at TT in the full run).
-Its ``routing`` check had not finished when this record was written.
+gave::
+
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+
+The worst clock-pin slew of the full run is 28.7 ps at TT (``clock_slew_ps``), and sign-off's rule
+check finds no marker at the lane pins, where the run of ``c9f3da8`` found 2,450. Every check of
+the top has thus passed on these layouts with ``signoff/pending`` empty, though in four runs and
+not one.
 
 The project's checks ran on the same layouts: equivalence, the scan shift, the four-state reset
 run, flat timing (setup +10.52 ps at SS, hold +12.99 ps at FF), the bank table (448 of 448
