@@ -106,3 +106,11 @@ proof was stopped undecided after 29 minutes; a bounded run with hot lookups onl
 trace (16 steps in reset) in which the lane drives ``st_req_valid`` one cycle later. Catching it
 would take a check of the hot-row rate at bag switches or of the lane's port timing, which the
 bench does not have; it stays a listed survivor.
+
+With the bench's narrow-row check committed, the seventh run (commit ``657578e``, with
+``--record``) gave ``SIGNOFF PASS ept_lane: 27 passed`` and wrote the two new figures and the
+workload's power (76.94 mW) to ``runs/signoff.csv``. The lane's GDS was then merged again from the
+same DEF (same geometry, a new time stamp), and the eighth run, on that file, gave ``SIGNOFF PASS
+ept_lane: 28 passed`` with the record compared. Both ran in a checkout outside the project
+folder, so the lock check was not applicable; the lane's layout is that of every clean build
+since ``c9f3da8``.
