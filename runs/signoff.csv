@@ -25,7 +25,7 @@ ept_tile,exceptions,18
 ept_tile,hold_slack_ns,0.012264
 ept_tile,max_delays_ns,0.667
 ept_tile,period_ns,0.667
-ept_tile,power_mw,207.877
+ept_tile,power_mw,515.646
 ept_tile,setup_slack_ns,0.005831
 ept_tile,synth_cells,71756
 ept_tile,timed_endpoints,87884
