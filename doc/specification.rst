@@ -944,6 +944,16 @@ between finished bags over the rows of those bags, taken at the ports over whole
 lanes and 16 bags in from either end of each part. The run prints ``narrow_row_cycles_16`` and
 ``narrow_row_cycles_32`` and fails when either exceeds 64·d/C.
 
+Hot rows are bounded by the pooling rate. A lane pools one beat per cycle, 4 cycles for a hot row,
+and as a bag of two hot rows takes 8 cycles, a switch between bags of at least two hot rows costs no
+cycle. After the 32-element part the workload run drains again and sends 64 pairs of bags, one of
+two hot rows and then one of ten. A lane's bag of two ends as the bag before it starts to drain, and
+the bag after it accumulates in the bank of that drain, so it reads without a pause only if the
+drain frees the bank at once. At six rows a bag the bag output stays below its rate, while the
+request stream and the four lanes each carry one hot row per cycle. The run measures a lane's time
+for a hot row as for narrow rows, over whole rounds of two bags a lane, prints it as
+``hot_row_cycles`` and fails when it exceeds 4.
+
 Reorder buffer and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -114,3 +114,34 @@ same DEF (same geometry, a new time stamp), and the eighth run, on that file, ga
 ept_lane: 28 passed`` with the record compared. Both ran in a checkout outside the project
 folder, so the lock check was not applicable; the lane's layout is that of every clean build
 since ``c9f3da8``.
+
+Hot-row rate and mutant 110
+---------------------------
+
+The workload run now ends with a third section after the 32-element one: 64 pairs of a bag of two
+hot rows and a bag of ten, then a drain. A lane's bag of two ends as the bag before it starts to
+drain, so the next bag needs that accumulator bank in the drain's first cycle. The testbench
+measures a lane's cycles for a hot row as for narrow rows, over whole rounds of two bags a lane,
+prints ``hot_row_cycles`` and fails the run above 4 (one 128-bit beat a cycle, from the
+specification's section Throughput).
+
+========================== ============ ============================= =========================
+Run                        ``hot_row_   Workload run                  Mutants check
+                           cycles``
+========================== ============ ============================= =========================
+RTL                        4.000        passes (66,669 cycles,        lane: 30 of 30, control
+                                        was 65,825)                   19 of 20 (was 18)
+mutant 110 applied         4.083        fails: "a lane takes 4.083    caught by
+                                        cycles for a 64-element row,  ``test=workload``
+                                        more than 4"
+========================== ============ ============================= =========================
+
+The sign-off command ran its bench and mutants checks on a checkout of ``16eb723`` with the new
+testbench: the lane caught 110 and keeps one control survivor, 93, which is proven equivalent under
+the specified reset length (above). The top stays at 30 of 30 and 20 of 20. The bench check runs
+the twelve runs in 17.8 s (limit 40 s). Runs of the ``bench`` and ``power`` checks alone with
+``--record`` then wrote ``bench_hot_row_cycles`` at both levels and the power of the longer workload
+(76.96 mW a lane, 515.91 mW the tile with each lane at its full run's 76.94 mW) to
+``runs/signoff.csv``. The check relies on the lane reaching exactly 4.000 over whole rounds; the
+mutant reads 2% above that. A front end that lost a cycle would exceed it as well, since with hot
+rows only the request stream and the four lanes each carry one row a cycle.

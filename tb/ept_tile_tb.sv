@@ -22,8 +22,10 @@ module ept_tile_tb;
   localparam int LANES = 4;
   // mac columns of a lane, the default of the lane's parameter, which the bench cannot read
   localparam int COLUMNS = 64;
-  localparam int NARROW_SKIP = 16;
-  localparam int NARROW_WINDOW = 16;
+  localparam int SECTION_SKIP = 16;
+  localparam int SECTION_WINDOW = 16;
+  localparam int BEAT_ELEMENTS = 16;
+  localparam int HOT_WIDTH = 64;
   localparam int SECTIONS = 8;
   localparam int MAX_FAILURES = 10;
   localparam real REG_PERIOD_NS = 4.0;
@@ -475,6 +477,7 @@ module ept_tile_tb;
     int last;
     bit measured_16;
     bit measured_32;
+    bit measured_hot;
     if (main_resets != 1) begin
       fail("a main reset in the workload run would lose bags that the figures count");
       return;
@@ -488,32 +491,36 @@ module ept_tile_tb;
     end
     measured_16 = 1'b0;
     measured_32 = 1'b0;
+    measured_hot = 1'b0;
     for (int k = 1; k <= drains && k < SECTIONS; k++) begin
       first = section_end[k - 1] + 1;
       last = k < drains ? section_end[k] : bags_taken;
       if (first <= last && last <= BAG_DEPTH && request_width[first] != 0) begin
-        measure_narrow(first, last, request_width[first]);
+        measure_rows(first, last, request_width[first]);
         measured_16 |= request_width[first] == 16;
         measured_32 |= request_width[first] == 32;
+        measured_hot |= request_width[first] == HOT_WIDTH;
       end
     end
-    if (!measured_16 || !measured_32) begin
-      fail("the workload run has no section of 16-element rows or none of 32-element rows");
+    if (!measured_16 || !measured_32 || !measured_hot) begin
+      fail("the workload run lacks a section of 16-element rows, of 32-element rows or of hot rows");
     end
   endtask
 
-  // every lane projects throughout the window, so the tile finishes LANES rows in the time that one
-  // lane takes for a row; the window spans whole rounds of the lanes
-  task automatic measure_narrow(input int first, input int last, input int width);
+  // every lane works throughout the window, so the tile finishes LANES rows in the time that one
+  // lane takes for a row. The window spans whole rounds of two bags a lane, because the hot section
+  // alternates two bag sizes, and a lane's bag switches count towards its time
+  task automatic measure_rows(input int first, input int last, input int width);
     int from;
     int to;
     int rows;
     real figure;
     real limit;
-    from = first - 1 + NARROW_SKIP;
-    to = last - NARROW_SKIP;
-    to = from + (to - from) / LANES * LANES;
-    if (to - from < NARROW_WINDOW) begin
+    string name;
+    from = first - 1 + SECTION_SKIP;
+    to = last - SECTION_SKIP;
+    to = from + (to - from) / (2 * LANES) * (2 * LANES);
+    if (to - from < SECTION_WINDOW) begin
       fail($sformatf("%0d bags of %0d-element rows are too few to measure their rate", last - first + 1, width));
       return;
     end
@@ -526,8 +533,16 @@ module ept_tile_tb;
       rows += request_rows[b];
     end
     figure = real'(LANES) * real'(bag_done_cycle[to] - bag_done_cycle[from]) / real'(rows);
-    limit = 64.0 * real'(width) / real'(COLUMNS);
-    $display("FIGURE narrow_row_cycles_%0d %.3f", width, figure);
+
+    // hot rows pooled one beat a cycle
+    if (width == HOT_WIDTH) begin
+      name = "hot_row_cycles";
+      limit = real'(width) / real'(BEAT_ELEMENTS);
+    end else begin
+      name = $sformatf("narrow_row_cycles_%0d", width);
+      limit = 64.0 * real'(width) / real'(COLUMNS);
+    end
+    $display("FIGURE %s %.3f", name, figure);
     if (figure > limit) begin
       fail($sformatf("a lane takes %.3f cycles for a %0d-element row, more than %.0f", figure, width, limit));
     end
@@ -659,10 +674,10 @@ module ept_tile_tb;
     idle_data <= {$urandom, $urandom, $urandom, $urandom};
   end
 
-  // a bag's width is that of its narrow rows, or 0 unless they all have one
+  // a bag's width is that of its rows, or 0 unless they all have one
   task automatic note_width(input logic [1:0] tier);
     int width;
-    width = tier == 2'd1 ? 32 : tier == 2'd2 ? 16 : 0;
+    width = tier == 2'd0 ? HOT_WIDTH : tier == 2'd1 ? 32 : tier == 2'd2 ? 16 : 0;
     if (bag_rows == 0) begin
       bag_width = width;
     end else if (bag_width != width) begin

@@ -268,6 +268,16 @@ def workload(output):
     for table, tier in ((8, NARROW_16), (9, NARROW_32)):
         run.send([[run.narrow_lookup(table, tier) for _ in range(8)] for _ in range(64)])
         run.drain()
+
+    # pairs of bags of two and of ten hot rows. A lane's bag of two ends as the bag before it starts
+    # to drain, so the next bag needs that bank at once, and six rows a bag keep the bag output below
+    # its rate
+    bags = []
+    for _ in range(64):
+        bags.append([run.any_hot() for _ in range(2)])
+        bags.append([run.any_hot() for _ in range(10)])
+    run.send(bags)
+    run.drain()
     run.finish()
 
 
