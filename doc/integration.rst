@@ -9,11 +9,12 @@ the centre between them. The chip connects the tile's ports to the sequencer, th
 HBM controller's port for its pseudo-channel and the register initiator, supplies it from
 micro-bumps, and routes its network over the tile on the M7 tracks that the tile leaves free.
 
-The design is not yet signed off: the clean-checkout run of the whole sign-off remains. Unless a
-table names another run, figures in this document come from the sign-off runs recorded in *Lane
-sign-off* and *Top sign-off* and from the project's checks on the layouts that commit ``7be3664``
-builds, and the figures of both levels' sign-off stand in ``runs/signoff.csv``. Figures that rest on the SRAMs' typical-only model or on their stated power
-are marked as estimates.
+This document describes release 1.0, the design of commit ``16eb723``, which is signed off at both
+levels. Unless a table names another run, its figures come from the release run of that commit
+(``make signoff`` from a clean checkout with the release bars), recorded in *Lane sign-off* and
+*Top sign-off*, section Release run, and from the project's checks in the same run. The figures of
+both levels' sign-off stand in ``runs/signoff.csv``. Figures that rest on the SRAMs'
+typical-only model or on their stated power are marked as estimates.
 
 
 Outline and pins
@@ -562,7 +563,7 @@ those that start inside it. ``make budget-table`` writes ``build/checks/budget_t
 one row for each port group and direction, giving its budget and the slack of each lane at SS and
 FF in both modes. It fails when a port group has no timed path, and when a slack is negative.
 The table is committed as ``runs/ept_lane_budgets.csv``. Its first line names the run, which is
-flat timing of the routed levels as commit ``7be3664`` builds them.
+flat timing of the routed levels in the release run of commit ``16eb723``.
 
 .. list-table:: Worst slack of each port group over the four lanes, functional mode
    :header-rows: 1
@@ -657,7 +658,7 @@ testbench shows the latency.
 
 ``make bank-table`` writes ``build/checks/bank_table.csv`` from the functional sessions at SS and
 FF, and it is committed as ``runs/ept_tile_bank_table.csv``, whose first line names the run (flat
-timing of the routed levels as commit ``7be3664`` builds them). A row gives, for one lane, one
+timing of the routed levels in the release run of commit ``16eb723``). A row gives, for one lane, one
 bank and one stage (edges 0-1 to 6-7), the worst setup and hold slack at SS and at FF of every
 path of that stage, with the start and end of the worst setup path at SS and of the worst hold
 path at FF. A stage that does not depend on the bank, such as the lane's request register to its

@@ -1092,9 +1092,8 @@ notices, which only the testbench exercises.
 Status
 ------
 
-Both levels are routed to GDS by the committed flow, from a clean checkout. The lane's sign-off
-passes. The top's sign-off of the layout that a clean checkout builds passes every check, the
-clock-pin slew and the rule check at the lanes' pins included, and flat timing across both levels
-meets setup and hold. One clean-checkout run of the whole sign-off remains before the tile is
-signed off. The run records and the README give the figures and what is open. Paths that touch an SRAM rest on
-its typical-only view and are estimates.
+Release 1.0 is signed off at both levels. A clean checkout of commit ``16eb723`` builds both levels
+to GDS with the committed flow, and its run of the whole sign-off with the release bars passes at
+the lane and at the top, with flat timing across both levels and the project's other checks
+passing. The run records and the README give the figures. Paths that touch an SRAM rest on its
+typical-only view and are estimates.

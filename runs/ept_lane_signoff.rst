@@ -115,6 +115,31 @@ ept_lane: 28 passed`` with the record compared. Both ran in a checkout outside t
 folder, so the lock check was not applicable; the lane's layout is that of every clean build
 since ``c9f3da8``.
 
+Release run
+-----------
+
+A clean clone of commit ``16eb723`` ran ``make signoff SIGNOFF_FLAGS=--release``
+(``runs/ept_tile_signoff.rst``, section Release run), beside the project's locked limits. The lane
+gave::
+
+    SIGNOFF PASS ept_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: synth_cells=70536 die_area_um2=28781 cell_area_um2=12742 wire_length_um=5.1358e+05
+             power_mw=76.942 period_ns=0.667 setup_slack_ns=0.032622 hold_slack_ns=0.014619
+    PASS  lock         2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    PASS  drc          3 of 3 items passed      (the deck ran on 61 of the die's 304 windows)
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 183 of 50841 compare points rest on 20000 random cycles
+    PASS  mutants      2 of 2 items passed
+            note: survivor 93 (control): ... 'tag_read[STAGES-1]' stuck at 1
+            note: survivor 110 (control): ... 'releasing[slot_bank[s]]' stuck at 0
+    PASS  record       17 of 17 items passed
+
+The lock check compared the locked limits for the first time in a full run of the lane; the outline
+goal passed at 28,781 um2. The RTL's equivalence check with the netlist rests partly on random
+simulation: 183 compare points in the MAC columns' products were not proven. Mutant 110 is caught
+by the later testbench below.
+
 Hot-row rate and mutant 110
 ---------------------------
 

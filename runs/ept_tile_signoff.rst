@@ -132,3 +132,58 @@ run, flat timing (setup +10.52 ps at SS, hold +12.99 ps at FF), the bank table (
 stages), the lane budgets table (worst setup +14.9 ps on the ``wgt_`` inputs of the R180 lane) and
 the targets check all passed. No single clean-checkout run of ``make signoff`` has yet given
 ``SIGNOFF PASS`` at both levels, which sign-off asks for.
+
+Release run
+-----------
+
+With ``signoff/pending`` empty and the top's power in ``runs/signoff.csv`` renewed with the lanes
+counted (commit ``16eb723``), a clean clone of ``16eb723`` ran ``make signoff
+SIGNOFF_FLAGS=--release``. The release bars allow no open item and hold the main figures to within
+2% of ``runs/signoff.csv`` (a slack to within 2% of the period). The clone first stood outside the
+project folder, where it built both levels from RTL to GDS in 11 minutes. It was then moved next to
+the project's locked limits, so that the lock check could compare them, and the same make command
+found every layout up to date and ran the two sign-off runs and the project's checks. Its DEF files
+are byte for byte those of the clean clone of ``7be3664``. The lane gave ``SIGNOFF PASS ept_lane:
+29 passed`` (``runs/ept_lane_signoff.rst``) and the top, in 2 hours 14 minutes::
+
+    SIGNOFF PASS ept_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    figures: synth_cells=71756 die_area_um2=2.0201e+05 cell_area_um2=15970 wire_length_um=1.264e+06
+             power_mw=515.65 period_ns=0.667 setup_slack_ns=0.005831 hold_slack_ns=0.012264
+             timed_endpoints=87884 exceptions=18 excepted_endpoints=372 max_delays_ns=0.667
+    PASS  lock         2 of 2 items passed
+    PASS  slack        42 of 42 items passed
+            setup/func/SS  0.005831 ns, u_rob.u_queue.read_pointer[0] to u_rob.u_station_centre.out_data[190]
+            hold/func/FF   0.012264 ns
+    PASS  clocks       16 of 16 items passed
+            slew/func/TT   28.69 ps (at most 60); 0 of 19968 pins over
+            port_skew/func/SS/clk  0.028694 ns (at most 0.03335); 0 of 776 port registers over
+    PASS  ir           2 of 2 items passed      (1.64% on VDD, 2.06% on VSS, at most 2.4)
+    PASS  routing      6 of 6 items passed      (0 rule violations, 0 opens of 113268 nets)
+    PASS  drc          3 of 3 items passed      (the deck ran on 412 of the die's 2058 windows)
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  levels       1 of 1 items passed
+    PASS  record       18 of 18 items passed
+
+The project's checks then ran in the same make command and all passed::
+
+    pass  equiv           both levels' last netlists equivalent to the RTL
+    pass  check-scan      shift through every chain of both levels
+    pass  check-xprop     no control output unknown after reset (four-state simulation)
+    pass  flat-timing     func SS setup +10.52 ps, func FF hold +12.99 ps, shift SS setup +247.51 ps
+    pass  bank-table      448 of 448 stages meet setup and hold
+    pass  budget-table    every port group of the four lanes timed and met
+    pass  check-targets   SLVT 10.3% (lane), 22.9% (top), 13.7% (tile); M7 2560 of 7631 tracks
+                          reserved (33.5%), unused; drop 1.96% VDD and 2.46% VSS over both levels
+
+The bank table and the lane budgets table of this run equal the committed ones row for row, and
+are committed again with the release run named in their first lines. ``make handoff`` then
+collected the hand-off views in the same clone.
+
+What the margins rest on. Setup at SS is +5.8 ps on the output queue's capture into the centre
+station, which the router's extraction reads at +21.1 ps; the flow reports +10.5 ps on its worst
+path, so sign-off's extraction leaves about 5 ps less than the flow shows. The port-register skew
+at SS is 28.7 ps against a bound of 33.4 ps. Both rest on the reorder SRAMs' clock taken three
+buffers late, the repair price of 20 and the ECO stage's trials, and the top's timing has moved by
+tens of ps with small changes of the lane's views (``runs/ept_tile_route.rst``). The DRC check ran
+its deck on a fifth of the die's windows, and paths and power that involve an SRAM rest on its
+typical-only model and are estimates.

@@ -34,3 +34,5 @@ tile_abstract_cuts,ept_tile,final,0.0104,0.0,0.0130,,0,159636,runs/ept_tile_rout
 tile_eco_hold_trim,ept_tile,final,0.0105,0.0,0.0130,,0,159618,runs/ept_tile_route.rst
 tile_signoff_7be3664,ept_tile,sign-off,0.0058,0.0,0.0123,,0,159618,runs/ept_tile_signoff.rst
 lane_signoff_657578e,ept_lane,sign-off,0.0326,0.0,0.0146,,0,,runs/ept_lane_signoff.rst
+release_16eb723,ept_lane,sign-off (release),0.0326,0.0,0.0146,,0,,runs/ept_lane_signoff.rst
+release_16eb723,ept_tile,sign-off (release),0.0058,0.0,0.0123,,0,159618,runs/ept_tile_signoff.rst
