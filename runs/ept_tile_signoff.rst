@@ -99,8 +99,9 @@ Clock-pin slew and the routing rules at the lane pins now pass: both checks fail
 passed; run C's sign-off had found 20 V4 spacing errors at the lane pins, which the abstract's
 cuts removed. Setup is +5.8 ps at SS, on the output queue's capture into the centre station
 (``u_rob.u_queue.read_pointer[0]`` to ``u_rob.u_station_centre.out_data[190]``), where the
-router's extraction read +21.1 ps; the reorder SRAMs' write data follow at +11.5 ps (router
-+10.5 ps). Hold is +12.3 ps at FF.
+router's extraction reads +12.3 ps (an earlier version of this record gave +21.1 ps, which is the
+50th worst end of the router's list, not this path); the reorder SRAMs' write data follow at
++11.5 ps (router +10.5 ps). Hold is +12.3 ps at FF.
 
 The levels check failed because the lane's GDS had been merged again after the lane's sign-off
 (same geometry, a new time stamp in the file), so no lane run had judged that file. The power
@@ -180,10 +181,32 @@ are committed again with the release run named in their first lines. ``make hand
 collected the hand-off views in the same clone.
 
 What the margins rest on. Setup at SS is +5.8 ps on the output queue's capture into the centre
-station, which the router's extraction reads at +21.1 ps; the flow reports +10.5 ps on its worst
-path, so sign-off's extraction leaves about 5 ps less than the flow shows. The port-register skew
-at SS is 28.7 ps against a bound of 33.4 ps. Both rest on the reorder SRAMs' clock taken three
-buffers late, the repair price of 20 and the ECO stage's trials, and the top's timing has moved by
-tens of ps with small changes of the lane's views (``runs/ept_tile_route.rst``). The DRC check ran
-its deck on a fifth of the die's windows, and paths and power that involve an SRAM rest on its
-typical-only model and are estimates.
+station, which the router's extraction reads at +12.3 ps. Both timers use the same constraints, 5%
+derates on every cell and net delay, 20 ps of uncertainty, propagated clocks and the same lane
+views, and the layout tool's timer reads sign-off's parasitics file of this run to within 0.3 ps
+of sign-off's slack on each of the 50 worst ends. The gap is therefore in the extraction. With
+nearly the same total resistance and capacitance on a net, sign-off's extraction keeps long wire
+pieces whole (29% of the resistance is in pieces over 100 ohm) and puts a piece's coupling
+capacitance on one node, while the router's cuts wires into pieces of at most 50 ohm. A long net
+then shows 15 to 40% more wire delay at sign-off. On the worst path this costs 3.7 ps in the data
+path (four buffered nets) and 2.6 ps in the launch clock (one clock net from ``clkbuf_7_5_0``).
+
+=========================================================== ================================
+Ends within 50 ps at the router's extraction (678)          Sign-off's slack minus router's
+=========================================================== ================================
+median                                                      +6.9 ps (sign-off reads better)
+99th percentile of the loss                                 -5.7 ps
+largest loss, all on ``u_rob.u_station_centre.out_data``    -9.5 ps
+=========================================================== ================================
+
+Sign-off reads 7% less total capacitance than the router (211 against 228 pF), so most ends gain,
+but the long buffered hops into the centre station lose up to 9.5 ps. The flow's worst slack of
++10.5 ps at the router's extraction thus covered the largest loss by about 1 ps. The flow must
+keep at least 10 ps of setup at its own extraction for sign-off to pass, and sign-off's slack is
+the figure of record. The port-register skew at SS is 28.7 ps against a bound of 33.4 ps. Both
+margins rest on the reorder SRAMs' clock taken three buffers late, the repair price of 20 and the
+ECO stage's trials, and the top's timing has moved by tens of ps with small changes of the lane's
+views (``runs/ept_tile_route.rst``). The DRC check ran its deck on a fifth of the die's windows,
+and paths and power that involve an SRAM rest on its typical-only model and are estimates. The
+comparison ran the layout tool's timer on the flow's final database with each set of parasitics;
+sign-off's timer was not run on the router's parasitics.
