@@ -258,17 +258,20 @@ flat-sessions: check-views
 flat-timing: flat-sessions
 	python3 scripts/timing_report.py flat --results $(CHECKS)/flat --sessions $(FLAT_SESSIONS)
 
+# the commit that built the layouts, named in the hand-off tables
+TABLE_RUN ?= $(shell commit=$$(git rev-parse --short HEAD 2>/dev/null) && \
+  { git diff --quiet HEAD 2>/dev/null && echo $$commit || echo $$commit-dirty; })
+
 # the hand-off table of the row-store read: every lane and bank, every stage, setup and hold
 bank-table: flat-sessions
-	python3 scripts/timing_report.py banks --results $(CHECKS)/flat --sessions func_ss func_ff --table $(CHECKS)/bank_table.csv
+	python3 scripts/timing_report.py banks --results $(CHECKS)/flat --sessions func_ss func_ff --run "$(TABLE_RUN)" \
+	  --table $(CHECKS)/bank_table.csv
 
 # the lane's port budgets against flat timing: every port group of every lane, both modes, SS and FF
 .PHONY: budget-table check-budgets-bad
-BUDGET_RUN ?= $(shell commit=$$(git rev-parse --short HEAD 2>/dev/null) && \
-  { git diff --quiet HEAD 2>/dev/null && echo $$commit || echo $$commit-dirty; })
 budget-table: flat-sessions
 	python3 scripts/timing_report.py budgets --results $(CHECKS)/flat --sessions $(FLAT_SESSIONS) \
-	  --run "$(BUDGET_RUN)" --table $(CHECKS)/budget_table.csv
+	  --run "$(TABLE_RUN)" --table $(CHECKS)/budget_table.csv
 
 # targets that sign-off does not measure, on the latest stage of each level
 check-targets:
@@ -328,7 +331,8 @@ check-flat-bad: check-views
 	FLAT_SDC=tests/cases/flat_bad/ept_tile.func.sdc FLAT_RESULT=$(CHECKS)/bad/flat/func_ss.txt \
 	  $(call check_layout,$(CHECKS)/bad/flat/func_ss.log,scripts/flat_timing.tcl)
 	! python3 scripts/timing_report.py flat --results $(CHECKS)/bad/flat --sessions func_ss
-	! python3 scripts/timing_report.py banks --results $(CHECKS)/bad/flat --sessions func_ss --table $(CHECKS)/bad/flat/bank_table.csv
+	! python3 scripts/timing_report.py banks --results $(CHECKS)/bad/flat --sessions func_ss --run "the bad case" \
+	  --table $(CHECKS)/bad/flat/bank_table.csv
 
 # a lane port group that no path reaches must fail the budgets table
 check-budgets-bad: check-views
