@@ -136,8 +136,10 @@ gave::
     PASS  record       17 of 17 items passed
 
 The lock check compared the locked limits for the first time in a full run of the lane; the outline
-goal passed at 28,781 um2. The RTL's equivalence check with the netlist rests partly on random
-simulation: 183 compare points in the MAC columns' products were not proven. Mutant 110 is caught
+goal passed at 28,781 um2. Sign-off's comparison of the RTL with the netlist rests partly on random
+simulation, since 183 compare points in the MAC columns' products were not proven there. The
+project's equivalence check in the same run (``make equiv``) proved the whole routed lane netlist
+equal to the RTL with the scan enable low. Mutant 110 is caught
 by the later testbench below.
 
 Hot-row rate and mutant 110
