@@ -210,3 +210,14 @@ views (``runs/ept_tile_route.rst``). The DRC check ran its deck on a fifth of th
 and paths and power that involve an SRAM rest on its typical-only model and are estimates. The
 comparison ran the layout tool's timer on the flow's final database with each set of parasitics;
 sign-off's timer was not run on the router's parasitics.
+
+A probe on the release database looked for a way to time the flow on sign-off's extraction. The
+layout tool's own extraction gives the same resistor network with any of its options, and
+``-max_res 2500`` merges pieces along the whole net rather than only in series (worst +8.40 ps,
+still up to 11.7 ps off sign-off on the 50 worst ends). OpenROAD's extractor run with sign-off's
+commands on the flow's ``final.def`` (the kit's via resistances set on V1 to V9,
+``define_process_corner -ext_model_index 0``, ``extract_parasitics`` with the kit's rules) writes
+a parasitics file equal to sign-off's but for its header, in 57 s on one thread, and the layout
+tool's timer reads it at +6.00 ps worst, within 0.3 ps of sign-off on the 50 worst ends. Timing
+the final and ECO stages on that extraction would let the ECO stage repair against what sign-off
+reads. It is not yet part of the flow; nets that a repair adds would need a second extraction.
