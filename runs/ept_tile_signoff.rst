@@ -221,3 +221,13 @@ a parasitics file equal to sign-off's but for its header, in 57 s on one thread,
 tool's timer reads it at +6.00 ps worst, within 0.3 ps of sign-off on the 50 worst ends. Timing
 the final and ECO stages on that extraction would let the ECO stage repair against what sign-off
 reads. It is not yet part of the flow; nets that a repair adds would need a second extraction.
+
+A trial of that ECO stage ran on a copy of the release build (not committed): the stage read
+OpenROAD's extraction of ``12_filled`` before its repair and of ``13_eco`` for its closing report,
+and its SRAM clock trials followed the setup repair. Timed on OpenROAD's extraction of the new
+``final.def``, setup at SS rose from +6.0 to +10.7 ps (the queue's capture into the centre station
++11.6 ps), hold at FF stayed +12.3 ps and the router left no violation, with 213 hold buffers
+removed and 19 cells resized. The stage took 3 minutes 52 seconds instead of 2 minutes 8 seconds.
+The layout tool's own extraction then reads +0.5 ps on a reorder SRAM's write data that
+sign-off's reads at +13.0 ps, so the final stage would have to time on the same extraction. The
+sign-off command was not run on that trial.
