@@ -73,10 +73,11 @@ build/%/12_filled.odb: build/%/11_route_repair.odb $$(SETTINGS) flow/fill.tcl
 	$(call layout,$*,12_filled,flow/fill.tcl)
 
 # the last misses mended on the routed database, against sign-off's extraction where a run left one
-build/%/13_eco.odb: build/%/12_filled.odb $$(SETTINGS) flow/eco.tcl flow/%/eco.tcl
+EXTRACTION_ept_tile := flow/extract.tcl
+build/%/13_eco.odb: build/%/12_filled.odb $$(SETTINGS) flow/eco.tcl flow/%/eco.tcl $$(EXTRACTION_$$*)
 	$(call layout,$*,13_eco,flow/eco.tcl)
 
-build/%/final.odb build/%/final.def build/%/final.v: build/%/13_eco.odb $$(SETTINGS) flow/final.tcl
+build/%/final.odb build/%/final.def build/%/final.v: build/%/13_eco.odb $$(SETTINGS) flow/final.tcl $$(EXTRACTION_$$*)
 	$(call layout,$*,final,flow/final.tcl)
 
 # the routed layout streamed with the kit's cells; the SRAMs have no layout and stay black boxes

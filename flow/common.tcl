@@ -109,6 +109,44 @@ proc load_routed_stage {stage corners} {
   apply_repair_settings
 }
 
+# Parasitics as sign-off extracts them, for a level whose setup sets signoff_wires: the open
+# OpenROAD's extractor (FLOW_EXTRACTOR) runs on the stage's DEF in a session of its own
+# (flow/extract.tcl), and the timer reads its SPEF. On the routed top the layout tool's own
+# extraction read the worst ends 5 to 10 ps faster than sign-off's (runs/ept_tile_route.rst,
+# section Release 1.1). A net of the file that the layout lacks means the file is stale, so any
+# warning while the timer reads it stops the stage.
+set signoff_wires 0
+proc read_signoff_wires {stage} {
+  if {![info exists ::env(FLOW_EXTRACTOR)]} {
+    error "FLOW_EXTRACTOR must name the extractor that sign-off uses"
+  }
+  set spef $::build/$stage.spef
+  file delete -force $spef
+  set ::env(EXTRACT_DEF) $::build/$stage.def
+  set ::env(EXTRACT_SPEF) $spef
+  set start [clock milliseconds]
+  exec $::env(FLOW_EXTRACTOR) -no_splash -no_init -threads 1 -exit flow/extract.tcl >& $::build/${stage}_extract.log
+  puts [format "extraction of %s: %.1f s" $stage [expr {([clock milliseconds] - $start) / 1000.0}]]
+  utl::teeStringBegin
+  read_spef $spef
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^\[WARNING .*$} $messages warning]} {
+    error "parasitics of $stage: $warning"
+  }
+}
+
+# a routed stage on sign-off's extraction, the wires again before the constraints
+proc load_signoff_stage {stage corners} {
+  read_corners $corners
+  read_db $::build/$stage.odb
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_wire_values
+  read_signoff_wires $stage
+  read_sdc constraints/$::level.func.sdc
+  set_dont_use $::barred_cells
+  apply_repair_settings
+}
+
 proc save_stage {stage} {
   write_db $::build/$stage.odb
   write_def $::build/$stage.def

@@ -10,7 +10,11 @@ write_verilog -remove_cells $filler_cells $build/final.v
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_values
-extract_wires
+if {$signoff_wires} {
+  read_signoff_wires final
+} else {
+  extract_wires
+}
 read_sdc constraints/$level.func.sdc
 report_design_area
 report_clock_latency -clock clk

@@ -87,10 +87,15 @@ foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_p
 }
 puts "eco: $trimmed hold buffers taken off late ends"
 
+# The ends that sign-off's extraction leaves short of setup or hold are repaired with the flow's
+# margins. Cells already placed stay where they are, so only the new and resized cells move.
+repair_setup_in_place $setup_margin
+
 # An SRAM whose inputs miss setup while its reads have far more to spare is clocked a little
 # later: its clock buffer takes a smaller size. The reorder buffer's write data from the centre
 # missed by under 2 ps on a top whose reads from those SRAMs had 70 ps or more. Each size is a
-# trial, kept where the worst setup slack improves and hold keeps its margin.
+# trial, kept where the worst setup slack improves and hold keeps its margin. The trials follow
+# the setup repair, whose resizing can leave an SRAM's inputs the latest ends.
 proc macro_setup_slack {pins} {
   set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -134,9 +139,6 @@ foreach sram [instances_of fakeram_256x128] {
   }
 }
 
-# The ends that sign-off's extraction leaves short of setup or hold are repaired with the flow's
-# margins. Cells already placed stay where they are, so only the new and resized cells move.
-repair_setup_in_place $setup_margin
 # Hold is repaired only where it misses its margin. Padding ends that already met it added 114
 # buffers, whose routes cost setup slack.
 if {[sta::worst_slack -min] < $hold_margin} {

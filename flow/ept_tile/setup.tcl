@@ -46,6 +46,9 @@ set hold_margin 10
 # 0.9 ns of total negative slack, and at 20 the same floorplan ended 1.9 ps short on one end.
 set repair_area_per_period 20
 
+# The ECO stage and the final report time the routed top on sign-off's extraction.
+set signoff_wires 1
+
 # routing: a quarter of each layer's tracks is held back from the global route, and a tenth of M6,
 # whose supply straps already block a third of its tracks
 set routing_adjustment {M2-M5 0.25 M6 0.10 M7 0.25}
