@@ -345,7 +345,11 @@ one a cycle once the quad has been written to the SRAMs.
 At one bag every four cycles the four single-port SRAMs are exactly saturated, so access follows a
 fixed two-cycle frame. In a read cycle all four SRAMs read one aligned quad (words 0 to 3 or 4 to
 7) of the head bag into an output queue of four 256-bit beats. In a write cycle all four SRAMs
-write one aligned quad from one lane's result buffer. A read is started whenever the queue will
+write one aligned quad from one lane's result buffer. The write decision takes the picked lane's
+head quad into a 512-bit write register, which drives the SRAMs' write data in the write cycle.
+The quad stays in the result buffer until the SRAMs have taken it, so the register gives them the
+data that a mux on the written lane would give in that cycle, and an RTL assertion checks this in
+every write. A read is started whenever the queue will
 have room for the quad when it lands, counting reads in flight, whatever ``bag_ready`` is, so a
 consumer that waits for ``bag_valid`` is served and a one-cycle stall loses nothing. A read cycle
 becomes a write cycle when the queue cannot take a quad or the head bag's next quad has not been
@@ -661,11 +665,11 @@ its mouth, where the queue's registers would leave its far pins with a slow edge
 slew limit is 60 ps, and the tree is built for it at SS.
 
 Each SRAM is clocked from the branch above the leaf buffer of its nearest register, through a
-buffer of the leaf's size, so that it is clocked with the registers around it. The reorder
-buffer's four SRAMs take three more buffers (BUFx6f) at their clock pins. Their write data come
-from the lanes' result buffers 150 to 220 um west in one cycle, while their reads go to the output
-queue beside them with over 100 ps to spare, so their clock comes later on purpose (the runs are
-in the record *Top: first routes*). The layout's ECO stage then gives an
+buffer of the leaf's size, so that it is clocked with the registers around it. Release 1.0 clocked
+the reorder buffer's four SRAMs through three more buffers (BUFx6f), because their write data came
+from the lanes' result buffers 150 to 220 um west in one cycle (the runs are in the record *Top:
+first routes*). The write register of the reorder buffer now ends that hop, and the SRAMs take no
+fixed delay. The layout's ECO stage gives an
 SRAM whose inputs still miss the setup margin, while its outputs have over 50 ps to spare, a
 smaller clock buffer, one size at a time, and keeps a size only where the worst setup slack
 improves and hold keeps its margin. Hold into the delayed SRAMs is repaired like any other hold

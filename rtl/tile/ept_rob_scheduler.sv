@@ -122,8 +122,7 @@ module ept_rob_scheduler (
   assign quad_taken = write ? pick_onehot : 4'b0000;
   assign quad_pop = data_onehot;
 
-  // sram inputs; the write data comes straight from the chosen lane's head quad,
-  // which holds until the sram has taken it
+  // sram inputs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_enable <= 1'b0;
@@ -141,7 +140,18 @@ module ept_rob_scheduler (
     data_lane <= pick_lane;
   end
 
-  assign sram_wdata = quad_data[data_lane];
+  // The write data are registered at the write decision, from the picked lane's head quad, which
+  // holds until the sram has taken it, so the sram writes what a mux on data_lane would give it in
+  // the write cycle. The hop from the result buffers then ends at these registers, which stand
+  // at the srams' pins, and the sram clock needs no delay for it. In other cycles the registers
+  // take whatever the picked lane holds, which the sram does not write.
+  logic [3:0][127:0] write_data;
+
+  always_ff @(posedge clk) begin
+    write_data <= quad_data[pick_lane];
+  end
+
+  assign sram_wdata = write_data;
 
   // checks
   rob_write_free_quad: assert property (@(posedge clk) disable iff (!rst_n)
@@ -150,5 +160,7 @@ module ept_rob_scheduler (
     read |-> written[read_index]);
   rob_lane_not_twice: assert property (@(posedge clk) disable iff (!rst_n)
     write && data_pop |-> pick_lane != data_lane);
+  rob_write_data_held: assert property (@(posedge clk) disable iff (!rst_n)
+    sram_write |-> sram_wdata == quad_data[data_lane]);
 
 endmodule
