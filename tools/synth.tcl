@@ -11,6 +11,8 @@ foreach vt {L R} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group]
   }
 }
+# the SLVT sequential cells only for the SRAMs' clock gates, which the RTL instantiates
+read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,8 +20,8 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
 
-# DFFHQx4 has no scan twin; the rest are the platform's bars
-set_dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DHL* DLL*}
+# DFFHQx4 has no scan twin, and SLVT cells are left to the layout; the rest are the platform's bars
+set_dont_use {DFFHQx4* *_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFL* DHL* DLL*}
 
 # registers as written, for the proofs against the RTL
 set_register_policy keep
