@@ -272,3 +272,193 @@ reorder SRAM write data from the scheduler's data-lane registers, 12 captures of
 into the centre station, three lane weight inputs of lane 3 and one row-store SRAM address. The
 memory request outputs left that list. The margin rests on the reorder SRAMs' late clock, on the
 repair price of 20 % area for 1 % of the period and on the ECO stage's trials.
+
+
+Release 1.0: where the repair cells and power go
+------------------------------------------------
+
+The figures below come from the release run of commit ``16eb723`` (a clean clone, ``make signoff
+SIGNOFF_FLAGS=--release``): the routed top after the ECO stage (``build/ept_tile/final.def``, the
+layout that sign-off read), its synthesized netlist and the stage layouts before it, and sign-off's
+power of the workload run at TT.
+
+A cell of the routed top counts as added when the synthesized netlist holds no instance of its name.
+Of the 71,756 cells that synthesis made for the top's own logic, 1,670 are no longer in the layout
+(the repairs rewrote them) and 39,567 were added, so the top holds 109,653 cells in 15,970.1 um2,
+as sign-off reports (fill, tap and end cells and the 24 macros are not counted). The added cells
+are 29,071 repair buffers, 6,461 hold buffers, 2,050 cells of remapped logic, 1,355 buffers from
+the port, slew and wire repairs, 617 clock buffers and 13 tie cells.
+
+Each added buffer is traced back through other added buffers to the synthesized driver of its net,
+and every net is labelled with the named registers, SRAM and lane pins and ports that reach it
+through logic and that it reaches. The kind of path follows from those labels. The unit is that of
+the driving register (of the nearest registers behind an unnamed gate), that of the capturing
+register for a hold buffer or a remapped gate, and the lanes' ports wherever a lane pin drives the
+tree or is among its loads. Hold buffers are the cells that the hold repairs inserted. The wire of a
+class is the routed length of the nets that its cells drive, plus the net from each tree's
+synthesized driver. These nets hold 1,088,977 um of the top's 1,264,003 um. Three kinds are taken
+out of the others: the lanes' results into the result buffers, the lanes' dispatch, notices and
+weights, and the scan enable tree.
+
+=================================== ======= =========== ==========
+Kind of path                        Cells   Area (um2)  Wire (um)
+=================================== ======= =========== ==========
+crossbar request buses              4,253   403.0       140,288
+return buses                        4,178   382.8       143,650
+reorder buffer writes               5,854   638.4       172,754
+output queue and stations           5,144   556.1       190,243
+lane results                        4,834   514.7       198,977
+lane dispatch, notices and weights  1,019   114.7       36,736
+memory link                         193     16.5        4,539
+request and bag ports               602     54.3        10,435
+register port                       153     13.4        5,475
+scan chains                         638     62.1        23,277
+scan enable                         2,029   219.3       22,624
+clock tree                          617     174.0       25,851
+hold padding                        6,461   532.3       8,717
+other                               3,579   357.4       105,404
+tie cells                           13      0.6         8
+total                               39,567  4,039.7     1,088,977
+=================================== ======= =========== ==========
+
+================= ======= =========== ==========
+Unit              Cells   Area (um2)  Wire (um)
+================= ======= =========== ==========
+front end         1,568   145.2       33,298
+memory interface  1,447   133.0       26,623
+stager            2,690   269.2       108,226
+request stations  106     9.8         3,842
+bank groups       7,103   628.5       141,542
+return stations   230     22.6        5,199
+result buffers    7,805   863.4       251,289
+scheduler         567     60.5        10,353
+reorder SRAMs     1,930   157.0       23,864
+output queue      1,286   132.4       33,199
+stations          3,313   372.1       127,161
+port buffer       1,050   92.1        15,073
+register block    731     74.4        24,056
+resets            153     18.7        4,680
+lanes' ports      4,927   493.3       207,833
+scan              4,031   393.1       46,879
+clock tree        617     174.0       25,851
+tie cells         13      0.6         8
+total             39,567  4,039.7     1,088,977
+================= ======= =========== ==========
+
+The stage that first holds each added cell, with the top's cells at each stage:
+
+========================== ========= =========== ========== ======== ====== =========
+Stage                      Cells     Area (um2)  Added      Hold     Clock  Remapped
+========================== ========= =========== ========== ======== ====== =========
+placement                  100,690   14,880.6    28,447     4        0      615
+clock tree                 101,307   15,054.6    617        0        617    0
+repair after the tree      105,500   15,442.9    6,348      2,332    0      1,435
+repair at global route     108,775   15,906.0    3,058      3,058    0      0
+repair on extracted wires  109,886   15,988.5    1,097      1,067    0      0
+ECO                        109,653   15,970.1    0          0        0      0
+========================== ========= =========== ========== ======== ====== =========
+
+The hold buffers pad the row-store SRAMs' inputs from the bank port registers (2,095), the reorder
+SRAMs' write inputs (1,618), the scan chains' shift paths (1,364), the request and bag ports (808),
+the memory link (485) and 91 other ends. The placement repair's own hold step inserted the four at
+placement.
+
+Sign-off's total of 515.65 mW counts each lane at the 76.94 mW of the lane's own run, adds the
+2.5 mW per SRAM macro of the top's limits for its 20 SRAMs, and takes the rest from its instance
+table. The split below adds up to that total and to the report's clock (19.02 mW), sequential
+(37.73 mW), combinational (17.84 mW) and macro (441.05 mW) figures. Its combinational figure is
+mostly the added cells.
+
+========================================== =========== =========
+Kind                                       Power (mW)  Share (%)
+========================================== =========== =========
+lanes (4 at 76.94 mW, from their own run)  307.77      59.7
+row-store SRAMs, Liberty                   66.60       12.9
+row-store SRAMs, 2.5 mW a macro            40.00       7.8
+reorder SRAMs, Liberty                     16.68       3.2
+reorder SRAMs, 2.5 mW a macro              10.00       1.9
+registers                                  37.73       7.3
+clock tree                                 19.02       3.7
+added cells on paths                       12.98       2.5
+hold buffers                               2.70        0.5
+remapped logic                             0.06        0.0
+synthesized logic                          2.09        0.4
+total                                      515.65      100.0
+========================================== =========== =========
+
+================= ========== ======= ======= ======= =======
+Unit (mW)         Registers  Logic   Added   SRAMs   Total
+================= ========== ======= ======= ======= =======
+front end         4.56       0.03    0.40            5.00
+memory interface  1.70       0.05    0.84            2.58
+stager            3.11       0.15    4.26            7.52
+request stations  0.12       0.02    0.01            0.15
+bank groups       6.47       0.52    5.57    106.60  119.16
+return stations   1.67       1.12    0.54            3.33
+result buffers    14.67      0.09    0.38            15.14
+scheduler         0.52       0.01    0.03            0.55
+reorder SRAMs                        0.03    26.68   26.71
+output queue      1.82       0.01    0.09            1.92
+stations          1.84       0.06    0.25            2.15
+port buffer       0.92       0.02    0.04            0.98
+register block    0.18       0.00    0.02            0.20
+resets            0.01       0.00    0.00            0.01
+lanes' ports                         2.61            2.61
+scan              0.16       0.02    0.68            0.85
+clock tree                                           19.02
+lanes                                                307.77
+total             37.73      2.09    15.75   133.28  515.65
+================= ========== ======= ======= ======= =======
+
+The SRAM's Liberty charges 1.345 pJ at its clock pin on each edge (2.69 pJ a cycle) whether
+``ce_in`` is high or not. The enable duty is read from sign-off's activity of the workload:
+
+================ ======= ========= ============ ============ ========= ========== =======
+SRAMs (mW)       Macros  Enabled   Clock pin,   Clock pin,   Leakage   2.5 mW a   Total
+                         cycles    enabled      not enabled            macro
+================ ======= ========= ============ ============ ========= ========== =======
+row store        16      0.74 %    0.48         64.05        2.06      40.00      106.60
+reorder buffer   4       4.42 %    0.71         15.42        0.52      10.00      26.68
+================ ======= ========= ============ ============ ========= ========== =======
+
+The other pins' internal and switching power of the 20 SRAMs adds 0.04 mW.
+
+Two fifths of the added cells (15,832) and 562,000 um of wire, 44 % of the top's, serve the reorder
+buffer's hops. The lanes' results run into result buffers that the placer spread over the vertical
+arm (x 193 to 323 um), their write data run on into the reorder SRAMs at x 395 to 489 um, and the
+bag output runs from the queue beside those SRAMs through two stations to the port buffer about
+400 um west. The crossbar's 8,431 cells lie mostly on the return buses, on the stager's write data
+to all 16 banks and on the wires from the bank port registers into their SRAMs, and fewer than 100
+on the stations' hop to the bank ports. The placement repair, on ideal clocks at the price of 20 %
+of cell area for 1 % of the period, made 72 % of the added cells, and its worst end was reorder
+SRAM 3's write data (-1,392 ps before it, -65.5 ps after). Of the power, 59.7 % is the lanes at
+their own run's figure. The top's SRAMs take 133.28 mW, of which 50.00 mW is the assumed 2.5 mW a
+macro and 79.47 mW (60 % of it, 95 % of the Liberty part) is clock edges in cycles when the SRAM is
+not enabled, because the workload drives ``bag_valid`` in only 4.42 % of its 65,817 cycles. The
+added cells draw 15.75 mW, over seven times the synthesized logic, most of it on the stager's write
+data (4.07 mW), the bank port registers' wires into their SRAMs (2.88 mW, and 1.91 mW in hold
+buffers) and the return stations' data to the lanes (2.50 mW).
+
+The power of the SRAMs and the lanes rests on the SRAM's typical-only model and on the 2.5 mW
+assumption, so these figures are estimates, and the activity comes from a run without cell delays,
+which leaves out glitch power. The stage of a cell is that of the first stage layout that holds its
+name, so a name that a later repair reused would count at the earlier stage. The tables are
+printed by two scripts in a clone where ``make signoff`` has run (``FLOW_HOME`` as the flow sets
+it)::
+
+   lef=$FLOW_HOME/platforms/asap7/lef
+   python3 scripts/repair_classes.py --synth build/ept_tile/synth.v --def build/ept_tile/final.def \
+     --lef $lef/asap7_tech_1x_201209.lef --lef $lef/asap7sc7p5t_28_L_1x_220121a.lef \
+     --lef $lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+     --lef $lef/fakeram_256x128.lef --lef build/ept_lane/ept_lane.lef \
+     --stage placement=build/ept_tile/6_placed.def --stage "clock tree=build/ept_tile/7_clock.def" \
+     --stage "repair after the tree=build/ept_tile/8_repair.def" \
+     --stage "repair at global route=build/ept_tile/9_global.def" \
+     --stage "detailed route=build/ept_tile/10_routed.def" \
+     --stage "repair on extracted wires=build/ept_tile/11_route_repair.def" \
+     --stage ECO=build/ept_tile/13_eco.def --cells-out build/ept_tile/cells.tsv
+   python3 scripts/power_split.py --instances build/signoff/ept_tile/power/instances.tsv \
+     --report build/signoff/ept_tile/report.json --block-report ept_lane=build/signoff/ept_lane/report.json \
+     --limits signoff/ept_tile.limits.toml --cells build/ept_tile/cells.tsv \
+     --activity build/signoff/ept_tile/activity/activity.tcl \
+     --sram-liberty $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib
