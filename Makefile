@@ -156,7 +156,8 @@ signoff/ept_tile.bumps.toml: build/ept_tile/2_floorplan.odb scripts/bumps.py
 	  --lef build/ept_lane/ept_lane.lef --out $@
 
 # testbench runs, as design.json lists them, each to end on BENCH PASS
-BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + ["rtl/models/fakeram_256x128.sv"] + d["bench"]["files"]))')
+BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + ["rtl/models/fakeram_256x128.sv"] + d["bench"]["files"]))') \
+  $(CHECKS)/cells/asap7_cells.v
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ":") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 bench:
 	mkdir -p build/bench
@@ -187,6 +188,10 @@ include tools/checks.mk
 CHECKS := build/checks
 LEVELS := ept_lane ept_tile
 GATE_MODELS := $(CHECKS)/cells/asap7_cells.v rtl/models/fakeram_256x128.sv
+
+# the RTL instantiates the kit's clock gate cell, so the bench takes the same cell models, last,
+# since they set their own time scale
+bench: $(CHECKS)/cells/asap7_cells.v
 
 .PHONY: check-netlists check-views equiv check-scan check-xprop flat-sessions flat-timing bank-table check-targets signoff \
         check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-targets-bad check-bad

@@ -1,6 +1,7 @@
 {
   "top": "ept_tile",
   "files": [
+    "rtl/common/ept_clock_gate.sv",
     "rtl/common/ept_reset_sync.sv",
     "rtl/common/ept_sram.sv",
     "rtl/common/ept_sync.sv",
@@ -35,6 +36,7 @@
     "rtl/tile/ept_rob_scheduler.sv",
     "rtl/tile/ept_rob_station.sv",
     "rtl/tile/ept_row_store.sv",
+    "rtl/tile/ept_sram_gated.sv",
     "rtl/tile/ept_stager.sv",
     "rtl/tile/ept_store.sv",
     "rtl/tile/ept_tile.sv"

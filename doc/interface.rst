@@ -186,6 +186,11 @@ lanes' scan outputs one cycle late in every mode. The kit's scan flop has only a
 output, so every scan flop of a chain inverts the bit that it shifts, and a chain with an odd
 number of scan flops delivers its input inverted. The two plain registers do not invert.
 
+The SRAMs are on no chain. In the shift mode their enables, addresses and data come from the
+shifting registers, and each of the top's SRAMs is clocked through its own clock gate whenever
+that enable is high. A shift can therefore write any SRAM, and hot rows and matrices must be
+loaded again after one.
+
 
 Request stream
 --------------

@@ -91,6 +91,8 @@ Targets
    * - throughput
      - one bag every four cycles at the bag output, at most 4.2 cycles per bag on the workload
        run
+   * - power of the top's own logic
+     - at most 200 mW on the workload run, the lanes not counted (from release 1.1)
 
 
 Units
@@ -383,6 +385,16 @@ into the old word and drives X when not enabled, so the project supplies an over
 the macro's name for simulation. The design never uses read data after the cycle that follows the
 read.
 
+Each of the top's 20 macros (the 16 row-store banks and the 4 reorder buffer SRAMs) is clocked
+through a clock gate of its own (the wrapper ``ept_sram_gated``). The gate is enabled by exactly
+the macro's enable, so the macro sees a clock edge only in a cycle in which it is read or written.
+The macro's timing view charges 1.345 pJ to its clock pin on every edge, whether it is enabled or
+not, which is about 4.0 mW a macro at 1.5 GHz and 81 mW for the 20, against the top's power target
+of 200 mW. A row-store bank is enabled in a small share of the cycles, so the gates save most of
+that. The gates change no latency. The macro keeps its own enable, so a gate that is held open
+changes nothing but power. While its clock is stopped a macro's read data hold their last value
+instead of going unknown, which nothing uses. The lanes' weight SRAMs are not gated.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 10 30 42
@@ -505,8 +517,19 @@ Clocks, resets and modes
 
 The main clock ``clk`` clocks everything but the register port. The register clock ``clk_reg``
 clocks the register port and its side of the crossing, and is asynchronous to ``clk``. Their
-periods are given in `Targets`_. The SDC clock names equal the port names in both modes. The
-design has no clock gates.
+periods are given in `Targets`_. The SDC clock names equal the port names in both modes.
+
+The only clock gates are those of the top's 20 SRAMs (see `Memories`_). Each is the kit's
+integrated gate ``ICGx8DC_ASAP7_75t_SL`` behind the wrapper ``ept_clock_gate``: a latch that is
+open while ``clk`` is low and holds the enable through the high phase, followed by an AND, so the
+gated clock cannot glitch. The cell is instantiated, not described as a latch, so that every
+simulator, synthesis and the layout see the same cell. It has the threshold of the clock tree's
+buffers, and the x8 drive keeps one SRAM clock pin (25 fF) and a short wire within the 60 ps
+clock slew at SS, which the x5 and smaller cells exceed. The gate's test enable is tied low. In
+the shift mode the enables come from scan flops like every other signal, so the SRAMs make random
+accesses while the chains shift, as they did before the gates, and their clocks stay timed in that
+mode: with the test enable held high, the timer would pass no edge through the gate there. The
+SRAMs are on no chain, so the chains do not depend on the gates.
 
 Each register access crosses from ``clk_reg`` to ``clk`` as a request and comes back as an
 acknowledge, each through a two-flop synchronizer (``ept_sync``). The address, write data and read
@@ -664,15 +687,17 @@ The tree's leaves span at most 20 um, so that no leaf runs along an SRAM channel
 its mouth, where the queue's registers would leave its far pins with a slow edge. The clock-pin
 slew limit is 60 ps, and the tree is built for it at SS.
 
-Each SRAM is clocked from the branch above the leaf buffer of its nearest register, through a
-buffer of the leaf's size, so that it is clocked with the registers around it. Release 1.0 clocked
+Each SRAM is clocked through its own clock gate, which joins the branch above the leaf buffer of
+its nearest register and takes that leaf buffer's place, so that the SRAM is clocked with the
+registers around it: the gate (ICGx8DC, about 30 ps at SS) drives the one SRAM clock pin as a leaf
+buffer (BUFx12f or BUFx16f, 29 to 33 ps) drives its registers. The clock stage fails when an SRAM's
+clock pin is not driven by a gate. Release 1.0 clocked
 the reorder buffer's four SRAMs through three more buffers (BUFx6f), because their write data came
 from the lanes' result buffers 150 to 220 um west in one cycle (the runs are in the record *Top:
 first routes*). The write register of the reorder buffer now ends that hop, and the SRAMs take no
-fixed delay. The layout's ECO stage gives an
-SRAM whose inputs still miss the setup margin, while its outputs have over 50 ps to spare, a
-smaller clock buffer, one size at a time, and keeps a size only where the worst setup slack
-improves and hold keeps its margin. Hold into the delayed SRAMs is repaired like any other hold
+fixed delay. Nor does the ECO stage change an SRAM's clock any more: release 1.0's stage gave an
+SRAM whose inputs missed the setup margin a smaller clock buffer, a skew that it chose from one
+run's report in the functional mode alone. Hold into the SRAMs is repaired like any other hold
 path, and the sign-off's clock check covers their clock pins with the rest.
 
 
@@ -746,7 +771,7 @@ Store path
      - about 280 um
      - 85 to 115 ps
    * - 2 to 3
-     - read or write select, hold buffers, SRAM setup (50 ps typical)
+     - read or write select, hold buffers, SRAM setup (50 ps typical), clock gate enable setup
      - a few um
      - small
    * - 3 to 4
@@ -771,6 +796,17 @@ lane's request station to the farthest bank port register in a group across the 
 280 um. It takes at most about 115 ps of the 530 ps, which leaves the rest for the group's lane
 select. The staging write's bank choice ends at a register in the centre and steers the select
 in front of the SRAM pins a cycle later, so it adds nothing to this hop.
+
+Each bank's clock gate takes the bank's enable, the port register's read OR the staging write
+select, so stage 2 to 3 also ends at the gate's enable pin, and the bank table times that end with
+the macro's pins. At SS the gate's setup is about 70 to 77 ps and its delay about 30 ps (for 20 to
+40 ps of clock slew and one SRAM clock pin). The gate stands in the tree where a leaf buffer would,
+as `Clock entry`_ describes, so its clock pin lies one gate delay ahead of the macro's, and the
+enable must settle about 100 to 110 ps before the macro's clock edge, where the macro's own pins
+need 55 ps. The write select comes from the
+stager's register in the centre and crosses the arm in this stage, so it is the bank enable's
+longest path. The reorder buffer's enable comes from a register of its scheduler and has the same
+extra setup.
 
 The SRAM stage has the largest fixed delay. The macro's clock-to-output is 218 ps in its typical
 view and 240 ps after the 10% derate, and its setup is 50 ps (55 ps derated). Both figures rest on

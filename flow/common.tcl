@@ -168,8 +168,9 @@ proc plain_name {inst} {
 }
 
 # A macro's clock pin joins the branch above the leaf of its nearest register, through a buffer
-# of the leaf's own size, so that the macro is clocked with the registers around it.
-proc hang_on_register_tree {macros clock_pin} {
+# of the leaf's own size, so that the macro is clocked with the registers around it. A clock gate
+# (buffered 0) joins the branch itself and takes the leaf buffer's place before its macro.
+proc hang_on_register_tree {macros clock_pin {buffered 1}} {
   set block [ord::get_db_block]
   set registers {}
   foreach inst [$block getInsts] {
@@ -194,6 +195,10 @@ proc hang_on_register_tree {macros clock_pin} {
     set leaf_buffer [$leaf getInst]
     set branch [[$leaf_buffer findITerm A] getNet]
     $pin connect $branch
+    if {!$buffered} {
+      puts "clock: [plain_name $macro] hangs on [$branch getName] beside [plain_name $best]"
+      continue
+    }
     insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins "[get_full_name [sta::find_instance [$macro getName]]]/$clock_pin"] \
       -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] -buffer_name macro_clock -net_name macro_clock
     puts "clock: [plain_name $macro] hangs on [$branch getName] beside [plain_name $best]"

@@ -159,7 +159,8 @@ if {$mode eq "func"} {
       set half [expr {$bank % 2}]
       set group_path "g_group\[$group\].u_group"
       set pair_path "$group_path.g_pair\[$pair\].u_pair"
-      set macro [store_cells [list "$pair_path.g_bank\[$half\].u_sram.u_macro"]]
+      set macro [store_cells [list "$pair_path.g_bank\[$half\].u_sram.u_sram.u_macro"]]
+      set gate [store_cells [list "$pair_path.g_bank\[$half\].u_sram.u_gate.u_cell"]]
       set port [store_cells [list "$pair_path.port_read\[$half\]*" "$pair_path.port_read_address*" \
                                   "$group_path.port_read*" "$group_path.port_bank*"]]
       set read [store_cells [list "$group_path.sram_*" "$pair_path.upper_read*"]]
@@ -168,7 +169,7 @@ if {$mode eq "func"} {
       set rows [list \
         [stage "request $lane" [list -through [get_pins u_lane$lane/st_req_*] -to [data_pins $request]]] \
         [stage "port $lane $bank" [list -from $request -to [data_pins $port]]] \
-        [stage "sram $bank" [list -to [data_pins [concat $macro $read]]]] \
+        [stage "sram $bank" [list -to [data_pins [concat $macro $gate $read]]]] \
         [stage "output $bank" [list -from [concat $macro $read] -to [data_pins $output]]] \
         [stage "group $bank" [list -from $output -to [data_pins $group_return]]] \
         [stage "return $group $lane" [list -from $group_return -to [data_pins $return]]] \

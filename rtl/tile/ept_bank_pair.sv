@@ -42,7 +42,7 @@ module ept_bank_pair (
     assign bank_enable[bank] = port_read[bank] | write_select[bank];
     assign bank_address[bank] = write_select[bank] ? port_write_address[bank] : port_read_address;
 
-    ept_sram u_sram (
+    ept_sram_gated u_sram (
       .clk        (clk),
       .enable     (bank_enable[bank]),
       .write      (write_select[bank]),

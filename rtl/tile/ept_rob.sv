@@ -86,7 +86,7 @@ module ept_rob #(
 
   // word w of slot s lies in sram w mod 4 at address 2s + w / 4
   for (genvar k = 0; k < 4; k++) begin : g_sram
-    ept_sram u_sram (
+    ept_sram_gated u_sram (
       .clk        (clk),
       .enable     (sram_enable),
       .write      (sram_write),
