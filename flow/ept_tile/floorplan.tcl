@@ -111,20 +111,20 @@ guide_instances bag_port {{^u_rob\.u_output_buffer\.}} \
 guide_instances memory_port {{^u_store\.u_mem_if\.(mem_req_|mem_link_ready|response_|credit_pulse)}} \
   [list [list [expr {$west_end + 10}] 0 [expr {$east_start - 10}] $port_reach]]
 
-# The output queue stays in the strips north and south of the reorder buffer's SRAMs, which it
-# reads. Left free, the placer drew it to the centre with the stations, and its capture from the
-# SRAMs ran 230 um. In a region over the SRAMs it filled their 12 um channels, and the clock leaves
-# there ran 60 um from the channel's mouth. The two stations stay free, because each is a
-# two-entry stage with its own registered ready. Regions for them at fixed places (the centre's
-# east side and the west arm's inner end) left the queue's ready 150 um from the queue and missed
-# setup by 112 ps.
-set rob_left [expr {$width - $group_width - $site_width}]
+# The output queue and the centre station stay in the strips north and south of group E and the
+# reorder buffer's SRAMs, whose reads the queue captures. Left free, the placer drew the queue to
+# the centre with the stations, and its capture from the SRAMs ran 230 um; in a region over the
+# SRAMs it filled their 12 um channels, and the clock leaves there ran 60 um from the channel's
+# mouth. The centre station's registered ready decides the queue's room and with it the
+# scheduler's read, so it stands with them; left free, it spread over 250 um of the arm and the
+# queue's capture into it missed setup by 87 ps after the tree in one run and met it in another.
+# The west station stays free, between two hops that start and end at registers.
 set rob_box [[lindex [sram_instances {u_rob.*}] 0] getBBox]
 set rob_bottom [ord::dbu_to_microns [$rob_box yMin]]
 set rob_top [ord::dbu_to_microns [$rob_box yMax]]
-guide_instances rob_queue {{^u_rob\.u_queue\.}} [list \
-  [list [expr {$rob_left - 5}] [expr {$south_end + 5}] $width $rob_bottom] \
-  [list [expr {$rob_left - 5}] $rob_top $width [expr {$north_start - 5}]]]
+guide_instances rob_queue {{^u_rob\.u_queue\.} {^u_rob\.u_station_centre\.}} [list \
+  [list $east_start [expr {$south_end + 5}] $width $rob_bottom] \
+  [list $east_start $rob_top $width [expr {$north_start - 5}]]]
 
 # the chip network's M7 bands, as routing blockages across the whole tile
 set band_layer [[ord::get_db_tech] findLayer M7]
