@@ -57,15 +57,25 @@ if {[llength $chained] > 0} {
 # output kept 67 ps of hold at FF and 10 ps of setup at SS. Flat timing reads the ports' budgets
 # from a mean clock arrival that takes in the lanes' registers, which moved that output's setup
 # by 21 ps and an input's hold by 10 ps. On each end within trim_margin of setup, the hold
-# buffers of its path are taken out one at a time, each as a trial kept while the end's setup
-# improves, its own hold keeps trim_hold and the worst hold keeps its margin.
+# buffers of its path are taken out one at a time, or else given the smallest size, each as a
+# trial kept while the end's setup improves, its own hold keeps trim_hold, and the worst hold of
+# the top keeps its margin and does not fall. A trim_hold of 20 ps leaves the 10 ps that flat
+# timing may read less, over the hold margin; at 25 ps the memory response's input registers kept
+# six hold buffers (81 ps at FF, 34 ps of hold) and set the top's worst setup at +10.6 ps.
 set trim_margin 40
-set trim_hold 25
+set trim_hold 20
 set trimmed 0
-foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $trim_margin] {
-  set endpoint [get_property $end endpoint]
+set shrunk 0
+set hold_floor [expr {min([sta::worst_slack -min], $trim_hold)}]
+# Each end's path is found afresh, since a removal deletes pins that an earlier path still lists.
+# A removal is also kept only where the worst setup slack of the whole top does not fall: a hold
+# buffer can stand on a net that other late ends share.
+set trim_ends [lmap end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $trim_margin] {
+  get_property $end endpoint
+}]
+foreach endpoint $trim_ends {
   set holds {}
-  foreach pin [[$end path] pins] {
+  foreach pin [[[lindex [find_timing_paths -to $endpoint -path_delay max] 0] path] pins] {
     set cell [get_full_name [get_cells -of_objects $pin]]
     if {[string match hold* $cell] && [get_property $pin direction] eq "output" && $cell ni $holds} {
       lappend holds $cell
@@ -73,71 +83,42 @@ foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_p
   }
   foreach cell $holds {
     set before [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+    set worst_before [sta::worst_slack -max]
     begin_try
     remove_buffers $cell
     set after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
     set hold [get_property [lindex [find_timing_paths -to $endpoint -path_delay min] 0] slack]
-    if {$after > $before && $hold >= $trim_hold && [sta::worst_slack -min] >= $hold_margin} {
+    if {$after > $before && $hold >= $trim_hold && [sta::worst_slack -min] >= max($hold_floor, $hold_margin)
+        && [sta::worst_slack -max] >= min($worst_before, $setup_margin)} {
       end_try 1
       incr trimmed
+      continue
+    } else {
+      end_try 0
+    }
+    # where the whole buffer is needed, a smaller one may do
+    set size [get_property [get_cells $cell] ref_name]
+    if {![regexp {^BUFx[3-9]\S*_ASAP7_75t_(\w+)$} $size -> vt]} {
+      continue
+    }
+    begin_try
+    replace_cell [get_cells $cell] BUFx2_ASAP7_75t_$vt
+    set after [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -to $endpoint -path_delay min] 0] slack]
+    if {$after > $before && $hold >= $trim_hold && [sta::worst_slack -min] >= max($hold_floor, $hold_margin)
+        && [sta::worst_slack -max] >= min($worst_before, $setup_margin)} {
+      end_try 1
+      incr shrunk
     } else {
       end_try 0
     }
   }
 }
-puts "eco: $trimmed hold buffers taken off late ends"
+puts "eco: $trimmed hold buffers taken off late ends, $shrunk made smaller"
 
 # The ends that sign-off's extraction leaves short of setup or hold are repaired with the flow's
 # margins. Cells already placed stay where they are, so only the new and resized cells move.
 repair_setup_in_place $setup_margin
-
-# An SRAM whose inputs miss setup while its reads have far more to spare is clocked a little
-# later: its clock buffer takes a smaller size. The reorder buffer's write data from the centre
-# missed by under 2 ps on a top whose reads from those SRAMs had 70 ps or more. Each size is a
-# trial, kept where the worst setup slack improves and hold keeps its margin. The trials follow
-# the setup repair, whose resizing can leave an SRAM's inputs the latest ends.
-proc macro_setup_slack {pins} {
-  set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  get_property [lindex $paths 0] slack
-}
-
-set clock_sizes {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL}
-foreach sram [instances_of fakeram_256x128] {
-  set name [plain_name $sram]
-  set cell [get_cells $name]
-  set inputs [get_pins -of_objects $cell -filter "direction==input"]
-  set input_slack [macro_setup_slack $inputs]
-  if {$input_slack >= $setup_margin} {
-    continue
-  }
-  set paths [find_timing_paths -from $cell -path_delay max -group_path_count 1]
-  set output_slack [expr {[llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : 1e9}]
-  set driver [[[$sram findITerm clk] getNet] getFirstOutput]
-  set buffer [$driver getInst]
-  set size [[$buffer getMaster] getName]
-  set start [lsearch -exact $clock_sizes $size]
-  if {$output_slack < 50.0 || $start < 0} {
-    continue
-  }
-  set buffer_name [plain_name $buffer]
-  foreach smaller [lrange $clock_sizes [expr {$start + 1}] end] {
-    set before [sta::worst_slack -max]
-    begin_try
-    replace_cell [get_cells $buffer_name] $smaller
-    set after [sta::worst_slack -max]
-    set hold [sta::worst_slack -min]
-    if {$after > $before && $hold >= $hold_margin} {
-      end_try 1
-      puts "eco: $name clocked later through $smaller, worst setup slack [format %.1f $before] to [format %.1f $after] ps"
-    } else {
-      end_try 0
-      break
-    }
-  }
-}
 
 # Hold is repaired only where it misses its margin. Padding ends that already met it added 114
 # buffers, whose routes cost setup slack.
