@@ -4,8 +4,11 @@ Kaleidoscope-EPT design review
 The architecture was reviewed against the requirements before design work began. Each finding below
 was shown with a concrete failing case, and the architecture was fixed. Rows R1 to R19 come from
 that review, rows S1 to S3 from a second review of the revised interface, row M1 from the protocol
-model check (*Kaleidoscope-EPT specification*, section Protocol model check) and row L1 from the
-routed top's timing. Bench runs are named by their plusargs and belong to the top-level testbench.
+model check (*Kaleidoscope-EPT specification*, section Protocol model check), row L1 from the
+routed top's timing, and rows T1 to T12 from a review of the changes for release 1.1 of the top
+(the reorder buffer's place, clock gates on the top's SRAMs, the reorder buffer's late clock, a
+station on the lanes' result buses, the ECO stage's extraction). That review read documents,
+RTL, scripts and the kit's tables and ran nothing; its figures are estimates. Bench runs are named by their plusargs and belong to the top-level testbench.
 ``make model`` runs the protocol models. A cover that does not exist yet is marked not yet run.
 
 .. list-table::
@@ -211,3 +214,105 @@ routed top's timing. Bench runs are named by their plusargs and belong to the to
      - ``test=stalls`` with ``+ready=random +req=random``, the reorder buffer model of
        ``make model`` (a station that moves without the next one's ready fails it), and the
        routed top's runs in the run record *Top: first routes*
+   * - T1
+     - With the SRAMs' clock gates as sinks of the main tree, each SRAM is clocked one gate delay
+       (about 30 ps at SS, 17 ps at FF) after the registers around it. Stage 2 to 3 of the store
+       (bank port register to SRAM) had 16.8 to 18.6 ps of hold at FF in release 1.0, so most of
+       the 2,208 bank SRAM inputs would need more hold buffers. Release 1.0's clock stage also
+       disconnected every SRAM clock pin and hung it on the tree, which would take the gates out
+       of the SRAMs' clock paths while every bench run still passed.
+     - serious
+     - Each gate joins the branch above the leaf buffer of its nearest register in that leaf
+       buffer's place and drives its SRAM's clock pin alone, so the SRAM keeps 1.0's arrival. The
+       clock stage stops when an SRAM's clock pin is not driven by a gate.
+     - The routed runs of release 1.1 in the run record *Top: first routes*, the bank table's
+       stage 2 to 3 hold at FF (``make bank-table``), sign-off's slack check in both modes, and
+       ``make equiv``, which fails on a netlist with a gate bypassed. No bench run covers this
+       case.
+   * - T2
+     - The gate's enable decides whether the SRAM's edge of a read or a staging write happens, but
+       the bank table's stage 2 to 3 ended only at the macro's pins. The enable carries the
+       stager's write select, which starts the store's tightest stage (13.4 ps at SS in 1.0), and
+       it must settle one gate delay earlier than the macro's own pins.
+     - serious
+     - Stage 2 to 3 of flat timing and of the bank table also ends at each bank's gate enable.
+     - ``make bank-table`` and ``make flat-timing``. No bad input of ``make check-flat-bad`` makes
+       a gate enable miss yet; that is open.
+   * - T3
+     - A small gate driving the SRAM's 25 fF clock pin gives 67 to 153 ps edges at SS, over the
+       60 ps limit, and the flow's clock-pin slew report reads only pins named ``CLK``.
+     - serious
+     - The gate is ``ICGx8DC_ASAP7_75t_SL``, 39 to 44 ps at SS on one SRAM pin by the kit's
+       tables.
+     - Sign-off's clock check. The flow's own report still leaves out the SRAMs' ``clk`` pins;
+       that is open.
+   * - T4
+     - Taking off the three buffers that clocked the reorder SRAMs late reopens the miss of their
+       write data (up to 43.3 ps in 1.0's runs), which leave one register through 226 ps of
+       select and buffers and then cross 150 to 220 um. Placement regions cannot make it up: the
+       result buffers need about 4,300 um2, against about 2,300 um2 of strips beside the SRAMs.
+     - serious
+     - The scheduler registers the written quad at the write decision and the SRAMs take their
+       write data from that register (RTL change after freeze, latencies unchanged).
+     - All twelve bench runs, the assertion that the register holds the written lane's quad in
+       every write (seen to fail when the register takes the quad a cycle late), ``make equiv``,
+       and the routed runs of release 1.1.
+   * - T5
+     - The ECO stage's trial of smaller SRAM clock buffers cannot act on a gated SRAM and skipped
+       it without a message; it timed only the functional mode and measured no slew.
+     - minor
+     - The trial is gone; no SRAM clock is changed after the tree.
+     - The ECO stage's log.
+   * - T6
+     - A gate's test enable held at 1 in the shift mode passes no edge in the timer, so the SRAMs
+       would be unclocked in the flow's and flat timing's shift sessions while sign-off times them.
+     - minor
+     - The test enable is tied low. The SRAMs make random accesses while the chains shift, as
+       before.
+     - Sign-off's slack check in the shift mode and the shift sessions of ``make flat-timing``.
+   * - T7
+     - A gate inside ``ept_sram`` would change the lane, whose weight store uses the same wrapper,
+       and a gate written as a latch and an AND is not the kit's cell.
+     - minor
+     - The top's own wrapper ``ept_sram_gated`` holds the kit's gate cell and ``ept_sram``; the
+       macro keeps its own enable. The lane's RTL files are unchanged.
+     - The lane's synthesized netlist, byte for byte that of release 1.0; ``make equiv``,
+       ``make check-scan`` and ``make check-xprop``; sign-off's bench, gatesim and rtl checks.
+   * - T8
+     - With the gates, an idle SRAM gets no edge and keeps its last read word where the model
+       drove X, so read data taken a cycle late would look correct in the bench.
+     - minor
+     - Not done: RTL assertions that tie each use of read data to a read edge two edges earlier,
+       in the bank pair and the output queue.
+     - Open.
+   * - T9
+     - At one bag every four cycles the reorder SRAMs are enabled in every cycle, so their gates
+       save nothing at the rated rate, and the power target behind the RTL change stood in no
+       document.
+     - minor
+     - The reorder SRAMs keep their gates: the workload enables them in about 4.4% of its
+       cycles. The top's power target (200 mW) is in the specification's Targets and Status.
+     - Sign-off's power check on the routed top and its per-instance table.
+   * - T10
+     - A station on a lane's credited result bus must be a plain register stage with a reset
+       valid, with a station on the credit too where the hop exceeds 280 um, and the reorder
+       buffer model must gain it.
+     - minor
+     - No station was added: the write register removed the need.
+     - Not applicable.
+   * - T11
+     - The reason first given for keeping the reorder buffer east, that group W could not move
+       outward within the store latency, is wrong: the bank table leaves 90 ps or more on group
+       W's stages. Macros at the west arm's outer end would stand in front of the west edge's M4
+       pins and port registers, and the east arm's outer end would become a plain channel far
+       wider than 12 um. The one shorter place, the reorder buffer at the east arm's inner end and
+       group E outside it, misses group E's stage 2 to 3 by about 20 ps.
+     - minor
+     - The reorder buffer stays at the east arm's outer end, for the pin and channel reasons.
+     - ``make check-floorplan`` and ``make bank-table``.
+   * - T12
+     - The release's own targets (cells, area, setup) were set without a trial build.
+     - minor
+     - Each target is reported against the runs that measure it, and a target that three
+       attempts miss is listed with its best figure.
+     - Sign-off's figures and ``make check-targets``, with the run named in the record.
