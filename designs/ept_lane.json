@@ -31,6 +31,7 @@
   "bench": {
     "top": "ept_tile_tb",
     "files": [
+      "rtl/common/ept_clock_gate.sv",
       "rtl/tile/ept_bank_group.sv",
       "rtl/tile/ept_bank_pair.sv",
       "rtl/tile/ept_free_list.sv",
@@ -52,6 +53,7 @@
       "rtl/tile/ept_rob_scheduler.sv",
       "rtl/tile/ept_rob_station.sv",
       "rtl/tile/ept_row_store.sv",
+      "rtl/tile/ept_sram_gated.sv",
       "rtl/tile/ept_stager.sv",
       "rtl/tile/ept_store.sv",
       "rtl/tile/ept_tile.sv",
