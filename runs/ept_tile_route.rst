@@ -462,3 +462,69 @@ it)::
      --limits signoff/ept_tile.limits.toml --cells build/ept_tile/cells.tsv \
      --activity build/signoff/ept_tile/activity/activity.tcl \
      --sram-liberty $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+
+Release 1.1: the reorder buffer's writes, clock gates and the ECO stage
+-----------------------------------------------------------------------
+
+The reorder buffer stays at the outer end of the east arm. At the west arm's outer end its four
+SRAMs would stand 0 to 3.2 um from the west edge and from group W, in front of the 389 request and
+bag pins and the main clock's pin, and the east arm's outer end would become a plain channel of 96
+by 109 um between lanes 1 and 3 (review row T11). The runs below change the data flow within the
+east arm instead. Each row is a build of the top on the lane of release 1.0 (whose views are byte
+for byte those of the release), with every figure after the stage named, setup at SS and hold at
+FF, on OpenROAD's extraction run with sign-off's commands unless the row says "router". Cells and
+area count the top's own cells without fill, taps and macros (``scripts/repair_classes.py``); a
+blank cell was not counted.
+
+================================================ ========= ======== ====================== =========
+Run                                              Setup     Hold     Stage                  Cells
+================================================ ========= ======== ====================== =========
+1.0's layout, ECO on sign-off's extraction       +10.7 ps  +12.3 ps ECO and final
+(commit ``9686d7e``)
+write register, SRAMs' late clock gone           +15.0 ps  +14.0 ps ECO and final          107,950
+(``d647025``)
+as before, repair price left at the tool's own   +12.7 ps  +8.8 ps  start of the ECO stage
+(not kept)
+clock gates, the centre station free (not kept)  -30.2 ps  +10.2 ps ECO
+clock gates, centre station with the queue       +10.6 ps  +11.2 ps ECO and final
+(``3e95c26``), hold trim as in 1.0
+the same, hold trim keeps 20 ps                  +12.2 ps  +11.2 ps ECO and final
+the same, needed hold buffers made smaller       +21.4 ps  +10.6 ps ECO and final
+the same, worst hold kept (``9080617``)          +21.4 ps  +11.2 ps ECO and final          109,003
+the same, gates one tree level higher (not       +10.1 ps  +10.1 ps ECO and final          107,263
+kept)
+================================================ ========= ======== ====================== =========
+
+The write register (``d647025``) ends the hop from the result buffers at registers beside the
+reorder SRAMs, so the scheduler's 512-bit select and the 150 to 220 um of wire no longer share a
+cycle with the SRAMs' setup. At placement the worst setup went from -69.0 ps (TNS -16.8 ns) to
+-21.6 ps (TNS -0.43 ns). With the repair price at the tool's own, placement ended at -63.3 ps and
+the layout's area at placement was within 0.03% of the run at the price of 20, so the price buys
+timing and costs almost no area: the cells of placement come from its design repair of long wires
+and fanout, not from its setup repair (the timing-driven global placement alone added 23% of cell
+area). The price stays at 20.
+
+With the clock gates, a build whose centre station was left free spread it over 250 um of the arm
+(x 138 to 387 um) and missed by 87 ps on the queue's capture into it after the tree. Standing the
+centre station with the queue (``3e95c26``) brought the route repair to +10.7 ps on the router's
+extraction. The sixty worst ends were then the memory response's input registers, each behind up
+to six hold buffers (81 ps at FF) that the repairs after the tree had added against the ports'
+hold; one end kept 34 ps of hold at FF. The ECO stage's trim of such buffers kept 25 ps of hold on
+each end it touched and removed none there. It stopped on a pin that an earlier removal had
+deleted, and it let a removal lower the setup of other ends on a shared net; both are mended
+(``9080617``). At 20 ps of hold it removed 107 buffers and reached +12.2 ps, and with a needed
+buffer made smaller instead of kept, +21.4 ps. A trial may no longer lower the top's worst hold,
+which the shrinking had taken from 11.2 to 10.6 ps.
+
+The last row is an attempt at the cell target. The bank SRAMs' inputs take about 2,200 hold
+buffers, since the SRAM's hold time (55 ps derated) exceeds what their port registers beside them
+give at FF. Hanging each gate one level higher in the tree clocks the SRAMs one buffer earlier:
+the repair after the tree added 1,924 hold buffers instead of 2,697, and the top ended with 107,263
+cells and 16,073 um2 against 109,003 and 16,519. The ECO stage began with 9.4 ps of hold, below
+its margin, so its trim removed nothing and the memory response's inputs kept the worst setup at
++10.1 ps; the run was not kept.
+
+The clock stage stops when an SRAM's clock pin is not driven by a gate: run on release 1.0's
+placed top, it stopped with ``u_rob.g_sram[0].u_sram.u_macro is not clocked through a clock
+gate``.
