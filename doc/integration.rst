@@ -16,6 +16,12 @@ levels. Unless a table names another run, its figures come from the release run 
 both levels' sign-off stand in ``runs/signoff.csv``. Figures that rest on the SRAMs'
 typical-only model or on their stated power are marked as estimates.
 
+Release 1.1, in progress, changes nothing at the tile's pins, outline, bumps or latencies, and the
+lane's abstract and views are those of 1.0. Inside the top, each SRAM is clocked through its own
+clock gate, and the reorder buffer registers its write data; the top's power, timing and tables
+of a 1.1 layout differ from the figures below, which stay those of release 1.0 until 1.1 is
+signed off. ``runs/signoff.csv`` holds the figures of 1.1's record run once it is committed.
+
 
 Outline and pins
 ----------------
