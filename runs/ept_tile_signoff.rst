@@ -231,3 +231,35 @@ removed and 19 cells resized. The stage took 3 minutes 52 seconds instead of 2 m
 The layout tool's own extraction then reads +0.5 ps on a reorder SRAM's write data that
 sign-off's reads at +13.0 ps, so the final stage would have to time on the same extraction. The
 sign-off command was not run on that trial.
+
+
+Release 1.1 record run
+----------------------
+
+A clean clone of commit ``f375148``, standing next to the project's locked limits, ran ``make
+signoff SIGNOFF_FLAGS=--record``. Both levels built with layouts byte for byte those of the working
+build (the top's ECO DEF has sha256 ``d7e7d208...``). The lane gave ``SIGNOFF PASS ept_lane: 28
+passed``. Its power reads 75.07 mW against 76.96 mW before, because the lane's workload runs inside
+the top's testbench, whose activity the top's changes moved; the lane's RTL, layout and views are
+those of release 1.0. The top's first run was killed by the machine's memory limit while two
+further DRC runs and flat timing ran beside it. The top's sign-off alone then ran again in the same
+clone, in 1 hour 42 minutes::
+
+    SIGNOFF PASS ept_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: synth_cells=72315 cell_area_um2=16519 wire_length_um=1.2305e+06 power_mw=428.04
+             setup_slack_ns=0.021043 hold_slack_ns=0.011179 timed_endpoints=89972
+    PASS  slack     setup/func/SS  0.021043 ns, mem_rsp_data[36] to u_store.u_mem_if.response_data[36]
+                    hold/func/FF   0.011179 ns, u_rob.u_output_buffer.out_data[104] to out_data[194]/SI
+    PASS  clocks    port_skew/func/SS/clk  0.017596 ns (at most 0.03335); 0 of 776 port registers over
+                    slew/func/TT  31.649 ps (at most 60), u_rob.u_queue.row_data[483]; 0 of 20480 pins over
+    PASS  power     each ept_lane counts with the 75.07 mW of its own run
+    PASS  ir        1.5843% on VDD, 2.00% on VSS (at most 2.4)
+    PASS  drc       0 violations of the deck's 258 rules on the sampled windows
+    PASS  mutants   30 of 30, control 20 of 20
+
+The record check was not applicable, since the run wrote its figures to ``runs/signoff.csv``. The
+top's own power is 428.04 mW less the four lanes at 75.07 mW, 127.8 mW, against 207.9 mW in
+release 1.0. The clock-pin slew at TT is 31.6 ps against 28.7 ps in 1.0, on an output queue
+register beside the reorder SRAMs. The project's checks of the first make command passed, save
+``check-targets``, which read the top's report that the killed run had not written. The release
+run with the release bars has not been made.

@@ -10,7 +10,7 @@ ept_lane,excepted_endpoints,0
 ept_lane,exceptions,2
 ept_lane,hold_slack_ns,0.014619
 ept_lane,period_ns,0.667
-ept_lane,power_mw,76.9594
+ept_lane,power_mw,75.0708
 ept_lane,setup_slack_ns,0.032622
 ept_lane,synth_cells,70536
 ept_lane,timed_endpoints,68260
@@ -19,16 +19,16 @@ ept_tile,bench_cycles_per_bag,4
 ept_tile,bench_hot_row_cycles,4
 ept_tile,bench_narrow_row_cycles_16,16
 ept_tile,bench_narrow_row_cycles_32,32
-ept_tile,cell_area_um2,15970.1
+ept_tile,cell_area_um2,16518.7
 ept_tile,core_area_um2,202012
 ept_tile,die_area_um2,202012
 ept_tile,excepted_endpoints,372
 ept_tile,exceptions,18
-ept_tile,hold_slack_ns,0.012264
+ept_tile,hold_slack_ns,0.011179
 ept_tile,max_delays_ns,0.667
 ept_tile,period_ns,0.667
-ept_tile,power_mw,515.906
-ept_tile,setup_slack_ns,0.005831
-ept_tile,synth_cells,71756
-ept_tile,timed_endpoints,87884
-ept_tile,wire_length_um,1.264e+06
+ept_tile,power_mw,428.035
+ept_tile,setup_slack_ns,0.021043
+ept_tile,synth_cells,72315
+ept_tile,timed_endpoints,89972
+ept_tile,wire_length_um,1.23048e+06
