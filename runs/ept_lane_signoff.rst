@@ -172,3 +172,15 @@ the twelve runs in 17.8 s (limit 40 s). Runs of the ``bench`` and ``power`` chec
 ``runs/signoff.csv``. The check relies on the lane reaching exactly 4.000 over whole rounds; the
 mutant reads 2% above that. A front end that lost a cycle would exceed it as well, since with hot
 rows only the request stream and the four lanes each carry one row a cycle.
+
+
+Release 1.1 record run
+----------------------
+
+The lane of release 1.1 is that of release 1.0. A clean clone of commit ``f375148`` ran ``make
+signoff SIGNOFF_FLAGS=--record`` and gave ``SIGNOFF PASS ept_lane: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``, with setup +32.6 ps and hold +14.6 ps as before.
+The lane's power now reads 75.07 mW (76.96 mW before): the lane's workload runs inside the top's
+testbench, and the top's clock gates and write register changed that run's activity. The lane's
+bench file list gained the top's two new RTL files, without which its bench could not build the
+top (commit ``f375148``).

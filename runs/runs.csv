@@ -36,3 +36,5 @@ tile_signoff_7be3664,ept_tile,sign-off,0.0058,0.0,0.0123,,0,159618,runs/ept_tile
 lane_signoff_657578e,ept_lane,sign-off,0.0326,0.0,0.0146,,0,,runs/ept_lane_signoff.rst
 release_16eb723,ept_lane,sign-off (release),0.0326,0.0,0.0146,,0,,runs/ept_lane_signoff.rst
 release_16eb723,ept_tile,sign-off (release),0.0058,0.0,0.0123,,0,159618,runs/ept_tile_signoff.rst
+record_f375148,ept_lane,sign-off (record),0.0326,0.0,0.0146,,0,,runs/ept_lane_signoff.rst
+record_f375148,ept_tile,sign-off (record),0.0210,0.0,0.0112,,0,,runs/ept_tile_signoff.rst
