@@ -261,5 +261,6 @@ The record check was not applicable, since the run wrote its figures to ``runs/s
 top's own power is 428.04 mW less the four lanes at 75.07 mW, 127.8 mW, against 207.9 mW in
 release 1.0. The clock-pin slew at TT is 31.6 ps against 28.7 ps in 1.0, on an output queue
 register beside the reorder SRAMs. The project's checks of the first make command passed, save
-``check-targets``, which read the top's report that the killed run had not written. The release
-run with the release bars has not been made.
+``check-targets``, which read the top's report that the killed run had not written; run again in
+the same clone after the top's sign-off, it passed (drop 1.58% and 2.00% at the top with 0.32% and
+0.40% in the lane, at most 3%). The release run with the release bars has not been made.
