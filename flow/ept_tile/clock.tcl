@@ -18,9 +18,15 @@ foreach gate $gates {
 # along them from a buffer at the channel's mouth, and their far pins saw 73 ps at SS.
 set leaf_diameter 20
 
+# Leaves drive at most 40 registers. Filled up to 64, the leaves of 1.1 drove 44 to 57, and their
+# clock-pin slew at the typical corner reached 31.6 ps against 28.7 ps in release 1.0, on the
+# reorder buffer's queue. Those leaves were load-bound: a BUFx24 in place of the BUFx12f took the
+# worst pin only to 29.6 ps, and a BUFx24 on the branch above them to 31.4 ps.
+set leaf_size 40
+
 # The lanes are sinks with the insertion delay of their timing view, so the tree reaches the
 # lanes' registers and the top's, the crossbar's stations among them, at one latency.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-  -max_skew 30 -apply_ndr none -sink_clustering_max_diameter $leaf_diameter
+  -max_skew 30 -apply_ndr none -sink_clustering_max_diameter $leaf_diameter -sink_clustering_size $leaf_size
 
 hang_on_register_tree $gates CLK 0
