@@ -244,8 +244,9 @@ RTL, scripts and the kit's tables and ran nothing; its figures are estimates. Be
      - serious
      - The gate is ``ICGx8DC_ASAP7_75t_SL``, 39 to 44 ps at SS on one SRAM pin by the kit's
        tables.
-     - Sign-off's clock check. The flow's own report still leaves out the SRAMs' ``clk`` pins;
-       that is open.
+     - Sign-off's clock check, and the flow's report of the SRAMs' ``clk`` pins after the clock
+       and final stages (``report_sram_clock_pin_slew``): 28.9 to 38.3 ps at SS on the top's
+       final layout with leaves of at most 40 registers.
    * - T4
      - Taking off the three buffers that clocked the reorder SRAMs late reopens the miss of their
        write data (up to 43.3 ps in 1.0's runs), which leave one register through 226 ps of

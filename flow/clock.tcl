@@ -12,5 +12,6 @@ report_clock_skew -clock clk
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_pin_slew 10
+report_sram_clock_pin_slew
 
 save_stage 7_clock

@@ -302,3 +302,19 @@ proc report_clock_pin_slew {count} {
       [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] $length]
   }
 }
+
+# the SRAMs' clock pins, each driven by its clock gate alone
+proc report_sram_clock_pin_slew {} {
+  set rows {}
+  foreach sram [instances_of fakeram_256x128] {
+    set pin [get_pins "[get_full_name [sta::find_instance [$sram getName]]]/clk"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lappend rows [list $slew [get_full_name $pin]]
+  }
+  if {[llength $rows] == 0} {
+    return
+  }
+  set rows [lsort -real -decreasing -index 0 $rows]
+  puts [format "SRAM clock pins: worst slew %.1f ps of %d, at %s; best %.1f ps" [lindex $rows 0 0] \
+    [llength $rows] [lindex $rows 0 1] [lindex $rows end 0]]
+}

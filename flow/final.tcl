@@ -29,3 +29,4 @@ report_checks -path_delay max -scenes SS -digits 1 -fields {fanout capacitance s
 report_checks -path_delay min -scenes FF -digits 1 -fields {fanout capacitance slew input_pins}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_pin_slew 10
+report_sram_clock_pin_slew
