@@ -194,7 +194,7 @@ GATE_MODELS := $(CHECKS)/cells/asap7_cells.v rtl/models/fakeram_256x128.sv
 bench: $(CHECKS)/cells/asap7_cells.v
 
 .PHONY: check-netlists check-views equiv check-scan check-xprop flat-sessions flat-timing bank-table check-targets signoff \
-        check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-targets-bad check-bad
+        check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-targets-bad check-bad
 
 # the latest layout stage of a level, chosen when the recipe runs
 latest_stage = stage=$$(ls -v build/$(1)/[0-9]*_*.odb build/$(1)/final.odb 2>/dev/null | grep -v _check | tail -1); \
@@ -340,6 +340,17 @@ check-flat-bad: check-views
 	! python3 scripts/timing_report.py banks --results $(CHECKS)/bad/flat --sessions func_ss --run "the bad case" \
 	  --table $(CHECKS)/bad/flat/bank_table.csv
 
+# a clock gate's enable that misses setup must fail flat timing and the bank table's stage 2 to 3
+check-flat-gate-bad: check-views
+	mkdir -p $(CHECKS)/bad/flat_gate
+	FLAT_MODE=func FLAT_CORNER=ss FLAT_VIEWS=$(CHECKS)/views FLAT_THREADS=$(CHECK_THREADS) \
+	FLAT_SDC=tests/cases/flat_gate_bad/ept_tile.func.sdc FLAT_RESULT=$(CHECKS)/bad/flat_gate/func_ss.txt \
+	  $(call check_layout,$(CHECKS)/bad/flat_gate/func_ss.log,scripts/flat_timing.tcl)
+	! python3 scripts/timing_report.py flat --results $(CHECKS)/bad/flat_gate --sessions func_ss
+	! python3 scripts/timing_report.py banks --results $(CHECKS)/bad/flat_gate --sessions func_ss --run "the bad case" \
+	  --table $(CHECKS)/bad/flat_gate/bank_table.csv | tee $(CHECKS)/bad/flat_gate/banks.log
+	grep -q "u_gate.u_cell/ENA" $(CHECKS)/bad/flat_gate/bank_table.csv
+
 # a lane port group that no path reaches must fail the budgets table
 check-budgets-bad: check-views
 	mkdir -p $(CHECKS)/bad/budgets
@@ -355,7 +366,8 @@ check-targets-bad:
 	  --tile-report tests/cases/targets_bad/ept_tile.report.json --lane-report tests/cases/targets_bad/ept_lane.report.json \
 	  --sdc tests/cases/targets_bad/ept_tile.sdc
 
-check-bad: check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-budgets-bad check-targets-bad
+check-bad: check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-budgets-bad \
+  check-targets-bad
 
 # continuous integration: the function checks, the flow at full size through detailed routing, and
 # the checks that hold the placed and routed levels to their targets

@@ -236,8 +236,9 @@ RTL, scripts and the kit's tables and ran nothing; its figures are estimates. Be
        it must settle one gate delay earlier than the macro's own pins.
      - serious
      - Stage 2 to 3 of flat timing and of the bank table also ends at each bank's gate enable.
-     - ``make bank-table`` and ``make flat-timing``. No bad input of ``make check-flat-bad`` makes
-       a gate enable miss yet; that is open.
+     - ``make bank-table`` and ``make flat-timing``. ``make check-flat-gate-bad`` gives only the
+       bank gates' enables 300 ps: flat timing and all 64 bank stages 2 to 3 then fail, each on a
+       gate's ``ENA`` pin (seen on the top of commit ``8bccd69``).
    * - T3
      - A small gate driving the SRAM's 25 fF clock pin gives 67 to 153 ps edges at SS, over the
        60 ps limit, and the flow's clock-pin slew report reads only pins named ``CLK``.
