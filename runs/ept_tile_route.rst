@@ -528,3 +528,54 @@ its margin, so its trim removed nothing and the memory response's inputs kept th
 The clock stage stops when an SRAM's clock pin is not driven by a gate: run on release 1.0's
 placed top, it stopped with ``u_rob.g_sram[0].u_sram.u_macro is not clocked through a clock
 gate``.
+
+Release 1.1: clock-pin slew
+---------------------------
+
+The record run of ``f375148`` read the clock-pin slew at TT as 31.65 ps, on
+``u_rob.u_queue.row_data[483]``, against 28.69 ps in release 1.0. A session of the timer on that
+layout and sign-off's TT parasitics read 31.59 ps there, with 451 register clock pins over 28.5 ps.
+They hang on the tree's leaves: the tree filled each leaf up to 64 registers within its 20 um span,
+so the leaves drove 44 to 57 registers each, and the worst five (50 to 56 registers, beside the
+reorder SRAMs) stood under one branch net whose own slew was 72 ps at TT. Each attempt below was
+judged on that slew; the trials in the timer swapped cells on the record layout with its wires
+unchanged, and the ECO rows are builds of the ECO and final stages from the record's filled
+layout, setup at SS and hold at FF on OpenROAD's extraction run with sign-off's commands.
+
+========================================================== ========== ======== ======== ==========
+Attempt                                                    Worst slew Setup    Hold     Kept
+                                                           at TT
+========================================================== ========== ======== ======== ==========
+record layout (``f375148``)                                31.59 ps   +21.4 ps +11.2 ps
+BUFx16f in place of the BUFx12f on the ten worst leaves    29.91 ps                     no (trial)
+BUFx24 on the eleven worst leaves                          29.58 ps                     no (trial)
+BUFx24 on the two branches above the worst leaves          31.35 ps            -2.2 ps  no (trial)
+ECO: 112 leaves over 34 ps at SS split in two, repairs                +10.4 ps +9.0 ps  no
+on the timer's estimates
+ECO: 50 leaves over 35 ps at SS split, routed and          29.55 ps   +11.7 ps +9.9 ps  no
+extracted before the repairs
+tree leaves of at most 40 registers                        26.04 ps   +37.5 ps +11.0 ps yes
+========================================================== ========== ======== ======== ==========
+
+The leaves were load-bound: a leaf buffer four steps larger took the worst pin down by 2 ps only,
+and a sharper edge into the leaves by 0.2 ps. Splitting a leaf in the ECO stage halves its load,
+but each half then clocks its registers a few ps earlier than the registers around them. With the
+split leaves on the timer's estimates, the ECO stage read hold at -13.9 ps and added 573 hold
+buffers; routed and extracted first, it read 8.4 ps, below the ECO's margin, added 381 hold
+buffers, and its trim of the memory response's hold buffers then found no hold to spare, so the
+worst setup stayed near +11 ps. After that run's last routes, a leaf at the west edge that had not
+been split rose to 29.55 ps.
+
+The kept change bounds the leaves in the clock stage (``-sink_clustering_size 40``), so that every
+later stage sees the final tree. It adds 101 leaf buffers (669 against 568). The tree's latency
+fell by about 20 ps at SS, and the repairs after it met setup earlier: +18.4 ps after the repair
+stage against -0.3 ps, and +35.3 ps at global route against +8.3 ps. The ECO stage began at
++37.5 ps of setup and +9.4 ps of hold, so its trim removed nothing and its hold repair added 782
+buffers. The top ended with 108,062 cells against 109,003, and 1,244,884 um of routed wire against
+1,230,475 um (commit ``8bccd69``). Sign-off's slack and clock checks on that layout read +37.8 ps
+of setup at SS, on the memory response's inputs (``mem_rsp_data[71]`` to its response register),
+and +10.95 ps of hold at FF, on a scan shift path into the front end; the clock-pin slew at TT was
+26.06 ps (``u_rob.u_queue.row_data[812]``) and the port registers' skew at SS 9.75 ps of the
+33.35 ps bound. Flat timing read +25.74 ps and
++11.27 ps, with 448 of 448 bank stages met. A clean clone of ``173c6d5`` built the same layout (the
+top's final DEF has sha256 ``ec0d4802...``).

@@ -264,3 +264,24 @@ register beside the reorder SRAMs. The project's checks of the first make comman
 ``check-targets``, which read the top's report that the killed run had not written; run again in
 the same clone after the top's sign-off, it passed (drop 1.58% and 2.00% at the top with 0.32% and
 0.40% in the lane, at most 3%). The release run with the release bars has not been made.
+
+Release 1.1: slack record of the bounded leaves
+-----------------------------------------------
+
+Commit ``8bccd69`` bounds the clock tree's leaves to 40 registers (``runs/ept_tile_route.rst``,
+section Release 1.1: clock-pin slew). It moved the top's setup slack by 16.8 ps, more than the
+record check's 2% of the period, so a clean clone of commit ``173c6d5`` built both levels with
+``make lane-route tile-final`` (10 minutes 47 seconds; the top's final DEF has sha256
+``ec0d4802...``, that of the working build, and the lane's that of release 1.0) and ran
+``signoff run signoff/ept_tile.toml --only slack --record`` (22 minutes 46 seconds)::
+
+    PASS  slack        42 of 42 items passed, 1365 s
+    N/A   record       3 figures were written to runs/signoff.csv, not compared
+    figures: period_ns=0.667 setup_slack_ns=0.03782 hold_slack_ns=0.010952
+    SIGNOFF PARTIAL ept_tile (not signed off)
+
+The other figures of ``runs/signoff.csv`` stay those of the record run of ``f375148``. On the
+working build the router's wire length of the top moved by +1.2% and its design area by +0.02%;
+power was not measured before the release run. Sign-off's clock check on the working build read a
+clock-pin slew of 26.064 ps at TT (``u_rob.u_queue.row_data[812]``, at most 60) and a port-register
+skew of 0.0097541 ns at SS (at most 0.03335).

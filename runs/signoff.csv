@@ -24,11 +24,11 @@ ept_tile,core_area_um2,202012
 ept_tile,die_area_um2,202012
 ept_tile,excepted_endpoints,372
 ept_tile,exceptions,18
-ept_tile,hold_slack_ns,0.011179
+ept_tile,hold_slack_ns,0.010952
 ept_tile,max_delays_ns,0.667
 ept_tile,period_ns,0.667
 ept_tile,power_mw,428.035
-ept_tile,setup_slack_ns,0.021043
+ept_tile,setup_slack_ns,0.03782
 ept_tile,synth_cells,72315
 ept_tile,timed_endpoints,89972
 ept_tile,wire_length_um,1.23048e+06
