@@ -184,3 +184,20 @@ The lane's power now reads 75.07 mW (76.96 mW before): the lane's workload runs 
 testbench, and the top's clock gates and write register changed that run's activity. The lane's
 bench file list gained the top's two new RTL files, without which its bench could not build the
 top (commit ``f375148``).
+
+Release 1.1 release run
+-----------------------
+
+A clean clone of commit ``054aa5a`` ran ``make signoff SIGNOFF_FLAGS=--release``
+(``runs/ept_tile_signoff.rst``, section Release 1.1 release run). The lane, whose final DEF is
+byte for byte that of release 1.0, gave::
+
+    SIGNOFF PASS ept_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: synth_cells=70536 cell_area_um2=12742 wire_length_um=5.1358e+05 power_mw=75.071
+             setup_slack_ns=0.032622 hold_slack_ns=0.014619 timed_endpoints=68260
+    PASS  clocks       slew/func/TT 29.097 ps (at most 60); port_skew/func/FF/clk 0.0077521 ns
+    PASS  ir           0.32014% on VDD, 0.40043% on VSS (at most 0.6)
+    PASS  drc          the deck ran on 61 of the die's 304 windows, 0 violations
+    PASS  mutants      30 of 30, control 19 of 20 (survivor 93, proven equivalent under the
+                       specified reset length)
+    PASS  record       18 of 18 items passed

@@ -285,3 +285,78 @@ working build the router's wire length of the top moved by +1.2% and its design 
 power was not measured before the release run. Sign-off's clock check on the working build read a
 clock-pin slew of 26.064 ps at TT (``u_rob.u_queue.row_data[812]``, at most 60) and a port-register
 skew of 0.0097541 ns at SS (at most 0.03335).
+
+Release 1.1 release run
+-----------------------
+
+With ``signoff/pending`` empty and ``runs/signoff.csv`` renewed for the bounded clock leaves, a
+clean clone of commit ``054aa5a``, standing next to the project's locked limits, ran ``make signoff
+SIGNOFF_FLAGS=--release`` with an empty home folder. The one make command built both levels from
+RTL to GDS, ran the two sign-off runs with the release bars and then the project's checks, in 151
+minutes 37 seconds. The top's final DEF has sha256 ``ec0d4802...``, that of the slack record's clone
+of ``173c6d5`` and of the working build, and the lane's is that of release 1.0. The lane gave
+``SIGNOFF PASS ept_lane: 29 passed`` (``runs/ept_lane_signoff.rst``) and the top, whose last check
+ended 7,050 s after it began::
+
+    SIGNOFF PASS ept_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    figures: synth_cells=72315 die_area_um2=2.0201e+05 cell_area_um2=16554 wire_length_um=1.2449e+06
+             power_mw=430.98 period_ns=0.667 setup_slack_ns=0.03782 hold_slack_ns=0.010952
+             timed_endpoints=89972 exceptions=18 excepted_endpoints=372 max_delays_ns=0.667
+    PASS  slack        42 of 42 items passed
+            setup/func/SS  0.03782 ns, mem_rsp_data[71] to u_store.u_mem_if.response_data[71]
+            hold/func/FF   0.010952 ns
+    PASS  clocks       16 of 16 items passed
+            slew/func/TT   26.064 ps (at most 60), u_rob.u_queue.row_data[812]; 0 of 20480 pins over
+            port_skew/func/SS/clk  0.0097541 ns (at most 0.03335); 0 of 776 port registers over
+    PASS  power        4 of 4 items passed      (431 mW, each ept_lane counted at 75.07 mW)
+    PASS  ir           2 of 2 items passed      (1.5847% on VDD, 2.0006% on VSS, at most 2.4)
+    PASS  routing      6 of 6 items passed      (0 rule violations, 0 opens of 111674 nets)
+    PASS  drc          3 of 3 items passed      (the deck ran on 412 of the die's 2058 windows)
+    PASS  mutants      2 of 2 items passed      (30 of 30, control 20 of 20)
+    PASS  levels       1 of 1 items passed
+    PASS  record       19 of 19 items passed
+
+The record check compared each main figure with ``runs/signoff.csv``: the cell area read 16,554
+um2 against the 16,519 um2 of the record run of ``f375148`` (within 330), the wire length and the
+power within their 2% too, and the slack figures equalled those that the clone of ``173c6d5``
+recorded. The top's own power is 430.98 mW less the four lanes at 75.07 mW, 130.7 mW, against
+207.9 mW in release 1.0. The project's checks then ran in the same make command and all passed::
+
+    pass  equiv           both levels' last netlists equivalent to the RTL
+    pass  check-scan      every chain shifts
+    pass  check-xprop     every control output known after reset, both levels
+    pass  flat-timing     func SS setup +25.74 ps, func FF hold +11.27 ps, shift SS setup +307.33 ps
+    pass  bank-table      448 of 448 stages meet setup and hold
+    pass  budget-table    every port group of the four lanes timed and met
+    pass  check-targets   SLVT 10.3% (lane), 18.0% (top), 12.3% (tile); M7 2560 of 7631 tracks
+                          reserved (33.5%), unused; drop 1.90% VDD and 2.40% VSS over both levels
+
+The bank table and the lane budgets table of this run are committed with the release commit named
+in their first lines. ``make handoff`` then collected the hand-off views in the same clone.
+
+DRC beyond one draw
+-------------------
+
+Sign-off's DRC check runs the kit's deck on a draw of 412 of the top's 2,058 windows of about 10
+um. Beyond the release run's own draw, the check ran alone on the same layout with four further
+seeds, each as ``signoff run signoff/ept_tile.toml --only drc --seed N -j J --out FOLDER`` in the
+working build, whose top DEF is byte for byte the release run's (sha256 ``ec0d4802...``) and whose
+GDS the same merge script streamed from it. Each run checks the GDS against the database (wires,
+vias, pins and cells) and then runs the deck's 258 rules on its windows.
+
+============================ ========= ============ ======================= ==========
+Run                          Windows   Violations   Markers of stock rules  Time
+============================ ========= ============ ======================= ==========
+release run (its own draw)   412       0            317,817                 in the run
+seed 1 (``-j 4``)            412       0            319,417                 3,210 s
+seed 2 (``-j 4``)            412       0            321,788                 3,207 s
+seed 3 (``-j 3``)            412       0            317,935                 4,457 s
+seed 4 (``-j 5``)            412       0            320,207                 3,057 s
+============================ ========= ============ ======================= ==========
+
+The markers of stock rules lie in the 18 rules that the kit's own blocks break as well, which
+sign-off counts and does not judge. The draws may overlap one another; the number of distinct
+windows that the runs cover together was not counted. Seeds 1 and 2 ran beside the slack record
+and the release run's first hour, seed 3 beside the release run's top checks and seed 4 beside its
+project checks, its hand-off and a run of the CI command on a clean clone of ``054aa5a``, which
+passed in 27 minutes 28 seconds.

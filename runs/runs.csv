@@ -42,3 +42,5 @@ slew_split_leaves_eco,ept_tile,ECO and final,0.0104,0.0,0.0090,,0,,runs/ept_tile
 slew_split_leaves_routed,ept_tile,ECO and final,0.0117,0.0,0.0099,,0,,runs/ept_tile_route.rst
 slew_leaves_40_8bccd69,ept_tile,ECO and final,0.0375,0.0,0.0110,,0,160201,runs/ept_tile_route.rst
 slew_leaves_40_8bccd69,ept_tile,sign-off (slack and clocks),0.0378,0.0,0.0110,,,,runs/ept_tile_route.rst
+release_054aa5a,ept_lane,sign-off (release),0.0326,0.0,0.0146,,0,,runs/ept_lane_signoff.rst
+release_054aa5a,ept_tile,sign-off (release),0.0378,0.0,0.0110,,0,160201,runs/ept_tile_signoff.rst
