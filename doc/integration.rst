@@ -9,18 +9,18 @@ the centre between them. The chip connects the tile's ports to the sequencer, th
 HBM controller's port for its pseudo-channel and the register initiator, supplies it from
 micro-bumps, and routes its network over the tile on the M7 tracks that the tile leaves free.
 
-This document describes release 1.0, the design of commit ``16eb723``, which is signed off at both
+This document describes release 1.1, the design of commit ``054aa5a``, which is signed off at both
 levels. Unless a table names another run, its figures come from the release run of that commit
 (``make signoff`` from a clean checkout with the release bars), recorded in *Lane sign-off* and
-*Top sign-off*, section Release run, and from the project's checks in the same run. The figures of
+*Top sign-off*, sections Release 1.1 release run, and from the project's checks in the same run. The figures of
 both levels' sign-off stand in ``runs/signoff.csv``. Figures that rest on the SRAMs'
 typical-only model or on their stated power are marked as estimates.
 
-Release 1.1, in progress, changes nothing at the tile's pins, outline, bumps or latencies, and the
-lane's abstract and views are those of 1.0. Inside the top, each SRAM is clocked through its own
-clock gate, and the reorder buffer registers its write data; the top's power, timing and tables
-of a 1.1 layout differ from the figures below, which stay those of release 1.0 until 1.1 is
-signed off. ``runs/signoff.csv`` holds the figures of 1.1's record run once it is committed.
+Release 1.1 changes nothing at the tile's pins, outline, bumps or latencies from release 1.0
+(commit ``16eb723``), and the lane's layout, abstract and views are those of 1.0. Inside the top,
+each SRAM is clocked through its own clock gate, the reorder buffer registers its write data, and
+the clock tree's leaves drive at most 40 registers; the top's power, clock arrivals, timing and
+tables below are those of 1.1. The documents of commit ``16eb723`` give the figures of 1.0.
 
 
 Outline and pins
@@ -161,8 +161,10 @@ Clocks
 ``clk`` is the pseudo-channel's beat clock, which the HBM controller's port and the tile share
 (667 ps). It enters at the middle of the west edge. ``clk_reg`` (4.0 ns) is asynchronous to it,
 enters beside the horizontal arm's north end and serves only the register block. In the shift
-mode both ports carry the 10 ns shift clock and ``scan_en`` is high. The design has no clock
-gates and no generated clocks.
+mode both ports carry the 10 ns shift clock and ``scan_en`` is high. The top clocks each of its 20
+SRAMs through a clock gate of its own (``ICGx8DC_ASAP7_75t_SL``, test enable tied low), which
+passes an edge only in the cycles where the SRAM is enabled; the lane has no clock gates, and the
+design has no generated clocks.
 
 The port budgets of both levels count from the mean clock arrival at the registers, so each
 level's tree is built to bring its port registers close to that mean. The lane's ``clk`` pin lies
@@ -187,14 +189,14 @@ smallest margins of the tile.
      - 6.1, 6.8, 7.8 ps
    * - top
      - ``clk``
-     - 338.5, 266.6, 229.2 ps
+     - 330.2, 261.9, 226.7 ps
      - 776
-     - 15.5, 15.2, 15.3 ps
+     - 9.8, 7.4, 6.6 ps
    * - top
      - ``clk_reg``
-     - 191.5, 153.2, 133.5 ps
+     - 154.1, 123.6, 107.4 ps
      - 90
-     - 4.4, 5.5, 5.9 ps
+     - 4.0, 5.2, 6.0 ps
 
 Each arrival is counted from the level's own clock pin. Sign-off bounds the distance from the mean
 at 5% of the period, 33.4 ps for ``clk`` and 200 ps for ``clk_reg``. The timing views of each
@@ -285,9 +287,9 @@ to its cells.
      - Worst point
    * - top
      - 2.4%
-     - 1.64%
-     - 2.06%
-     - 11.5 mV on VDD, 14.4 mV on VSS
+     - 1.58%
+     - 2.00%
+     - 11.1 mV on VDD, 14.0 mV on VSS, both at a lane's supply pins
    * - lane
      - 0.6%
      - 0.32%
@@ -295,8 +297,8 @@ to its cells.
      - at clock buffers of the lane
    * - both, added
      - 3%
-     - 1.96%
-     - 2.46%
+     - 1.90%
+     - 2.40%
      -
 
 The drops use the activity of the workload run. They are estimates, because each active SRAM is
@@ -314,11 +316,11 @@ Power
      - Power
      - Conditions
    * - lane
-     - 76.9 mW
+     - 75.1 mW
      - TT, functional mode, activity of the testbench's workload run at 667 ps
    * - tile
-     - 515.7 mW
-     - the same, with each lane counted at the 76.9 mW of its own run
+     - 431.0 mW
+     - the same, with each lane counted at the 75.07 mW of its own run; the top's own 130.7 mW
 
 The workload is a sustained stream of two-lookup bags at one bag every four cycles, as
 *Kaleidoscope-EPT specification*, section Throughput, describes, followed by its two sections of
@@ -466,13 +468,11 @@ targets and collects the views in ``build/handoff``.
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same
 extraction. It is the router's, which flat timing also reads. Sign-off's own extraction sets the
-via resistance as well and reads the top's late paths a few ps slower (+6.7 ps of setup at
-sign-off against +8.4 ps on the router's extraction).
+via resistance as well. The top's ECO and final stages time on OpenROAD's extraction run with
+sign-off's commands, which reads the top's worst setup at +37.5 ps against +37.8 ps at sign-off.
 
-``make handoff`` ran in the clean clone of ``c9f3da8`` in under two minutes after
-``make signoff``. That recipe collected one SPEF for each level and neither the synthesized
-netlists nor the budgets table. The present recipe's collection ran on the same clone's build
-after ``make budget-table``.
+``make handoff`` ran in the clean clone of ``054aa5a`` after ``make signoff``, in 2 minutes 33
+seconds, and collected the 26 files above.
 
 
 Lane abstract
@@ -569,7 +569,7 @@ those that start inside it. ``make budget-table`` writes ``build/checks/budget_t
 one row for each port group and direction, giving its budget and the slack of each lane at SS and
 FF in both modes. It fails when a port group has no timed path, and when a slack is negative.
 The table is committed as ``runs/ept_lane_budgets.csv``. Its first line names the run, which is
-flat timing of the routed levels in the release run of commit ``16eb723``.
+flat timing of the routed levels in the release run of commit ``054aa5a``.
 
 .. list-table:: Worst slack of each port group over the four lanes, functional mode
    :header-rows: 1
@@ -585,72 +585,72 @@ flat timing of the routed levels in the release run of commit ``16eb723``.
      - input
      - 33
      - 300 ps
-     - 41.0 ps (R180)
-     - 58.9 ps (MX)
+     - 69.0 ps (MX)
+     - 76.7 ps (MX)
    * - ``lkp_credit``
      - output
      - 1
      - 167 ps
-     - 108.2 ps (MY)
-     - 45.8 ps (R0)
+     - 205.7 ps (R180)
+     - 68.5 ps (R0)
    * - ``stg_*``
      - input
      - 20
      - 300 ps
-     - 107.0 ps (MY)
-     - 60.4 ps (MX)
+     - 102.2 ps (MY)
+     - 54.6 ps (R180)
    * - ``st_phase``, ``st_rsp_*``
      - input
      - 132
      - 300 ps
-     - 41.5 ps (MY)
-     - 80.5 ps (MX)
+     - 88.1 ps (MY)
+     - 59.3 ps (R180)
    * - ``st_req_*``
      - output
      - 12
      - 167 ps
-     - 105.2 ps (MY)
-     - 36.6 ps (R0)
+     - 103.3 ps (R180)
+     - 46.6 ps (MY)
    * - ``res_credit``
      - input
      - 1
      - 300 ps
-     - 126.1 ps (MY)
-     - 100.1 ps (MX)
+     - 132.1 ps (R180)
+     - 85.0 ps (R0)
    * - ``res_valid``, ``res_data``, ``res_bag``, ``res_word``
      - output
      - 139
      - 167 ps
-     - 40.6 ps (MX)
-     - 35.6 ps (MY)
+     - 43.1 ps (R0)
+     - 48.0 ps (MY)
    * - ``wgt_*``
      - input
      - 45
      - 300 ps
-     - 14.9 ps (R180)
-     - 110.5 ps (R0)
+     - 75.8 ps (R180)
+     - 109.7 ps (R0)
    * - ``scan_en``, ``scan_in``
      - input
      - 9
      - 300 ps
-     - 94.1 ps (R180)
-     - 154.8 ps (R0)
+     - 99.4 ps (MX)
+     - 110.8 ps (MY)
    * - ``scan_out``
      - output
      - 8
      - 167 ps
-     - 125.5 ps (R180)
-     - 62.2 ps (R0)
+     - 94.2 ps (R0)
+     - 107.5 ps (R0)
    * - ``rst_n``
      - input
      - 1
      - 300 ps
-     - 58.1 ps (R180)
-     - 168.6 ps (MY)
+     - 149.9 ps (MX)
+     - 136.0 ps (MY)
 
 The slack is that of the whole path across the boundary, with both levels' clock trees
 propagated. Hold is closer at FF than at SS for every group. In the shift mode every group has at
-least 9.3 ns of setup slack and the same hold slack as in the functional mode. No path of a port
+least 9.37 ns of setup slack and the same hold slack as in the functional mode. No path of a port
 group passes an SRAM, so the table rests on neither the SRAMs' model nor the lane abstract.
 
 
@@ -664,7 +664,7 @@ testbench shows the latency.
 
 ``make bank-table`` writes ``build/checks/bank_table.csv`` from the functional sessions at SS and
 FF, and it is committed as ``runs/ept_tile_bank_table.csv``, whose first line names the run (flat
-timing of the routed levels in the release run of commit ``16eb723``). A row gives, for one lane, one
+timing of the routed levels in the release run of commit ``054aa5a``). A row gives, for one lane, one
 bank and one stage (edges 0-1 to 6-7), the worst setup and hold slack at SS and at FF of every
 path of that stage, with the start and end of the worst setup path at SS and of the worst hold
 path at FF. A stage that does not depend on the bank, such as the lane's request register to its
@@ -679,11 +679,11 @@ request station, repeats in every row of its lane. The table has 448 rows (4 lan
      - Worst slack
      - Stage
    * - setup at SS
-     - 67.3 ps
-     - group return register to return station, lane 0, group 0
+     - 83.4 ps (estimate)
+     - bank port register to SRAM, lane 0, bank 1 (address)
    * - hold at FF
-     - 14.2 ps (estimate)
-     - bank port register to SRAM, lane 0, bank 1
+     - 16.0 ps (estimate)
+     - bank port register to SRAM, lane 0, bank 10 (write data)
 
 The stages into and out of the SRAM (edges 2-3 and 3-4) rest on the SRAM's typical-only view,
 derated by 10%, so their figures are estimates.

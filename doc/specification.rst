@@ -1138,11 +1138,15 @@ the lane and at the top, with flat timing across both levels and the project's o
 passing. The run records and the README give the figures. Paths that touch an SRAM rest on its
 typical-only view and are estimates.
 
-Release 1.1 is in progress: the same function, lane and outline, with the reorder buffer's write
-register, a clock gate at each of the top's SRAMs and the ECO stage timed on sign-off's extraction
-(review rows T1 to T12). Its own targets, beyond every target of 1.0, are: setup at sign-off of at
+Release 1.1 is signed off at both levels at commit ``054aa5a``: a clean checkout of it passed the
+whole sign-off with the release bars at the lane and at the top, and the project's checks. It has
+the same function, lane and outline, with the reorder buffer's write register, a clock gate at
+each of the top's SRAMs, clock-tree leaves of at most 40 registers and the ECO stage timed on
+sign-off's extraction (review rows T1 to T12). Its own targets, beyond every target of 1.0, are: setup at sign-off of at
 least +20 ps at SS and hold of at least +10 ps at FF in both modes; flat timing of at least +15 ps
 setup and +8 ps hold; at most 95,000 cells and 14,800 um2 of the top's own cells after the ECO
 stage; at most 200 mW of the top's own power on the workload, the lanes counted as in 1.0; the
 clock skew at the top's port registers at least 5 ps inside sign-off's bound, and clock-pin slew
-no worse than 1.0's; the lane unchanged. The README gives the figures reached and those missed.
+no worse than 1.0's; the lane unchanged. Every target of 1.0 and of 1.1 is met but the top's cell
+count and cell area (108,062 cells and 16,554 um2, missed in three recorded attempts). The README
+gives the figures and what limits those missed.
