@@ -136,6 +136,7 @@ module ept_lane_projection #(
 
   // weight store
   logic [511:0] weight_row;
+  logic [3:0]   weight_read;
 
   ept_lane_weights u_weights (
     .clk         (clk),
@@ -143,6 +144,7 @@ module ept_lane_projection #(
     .read_valid  (launch),
     .read_row    (engine_base + {3'b000, element}),
     .weight_row  (weight_row),
+    .read_edge   (weight_read),
     .write_valid (write_valid),
     .write_row   (write_row),
     .write_word  (write_word),
@@ -292,6 +294,9 @@ module ept_lane_projection #(
 
   // matrix words arrive only while the lane is idle
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_valid && (active || row_busy || result_full)));
+
+  // the columns take a weight row only from a read of all four SRAMs two edges before
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_valid[2] |-> $past(weight_read) == 4'b1111);
 
   // a copy never overwrites a row that still waits for its bag
   assert property (@(posedge clk) disable iff (reset !== 1'b0) copy && result_full |-> emptied);

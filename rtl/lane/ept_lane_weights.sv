@@ -5,6 +5,7 @@ module ept_lane_weights (
   input  logic         read_valid,
   input  logic [7:0]   read_row,
   output logic [511:0] weight_row,
+  output logic [3:0]   read_edge,
 
   input  logic         write_valid,
   input  logic [7:0]   write_row,
@@ -78,7 +79,19 @@ module ept_lane_weights (
     weight_row <= read_data;
   end
 
+  // read edges, so that each use of a read word can be tied to its read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_edge <= 4'b0000;
+    end else begin
+      read_edge <= enable & ~write;
+    end
+  end
+
   // the read half of a read-modify-write never meets a projection read
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_valid && (write_valid || step != 2'b00)));
+
+  // a merged word is written back only into an SRAM whose word was read two edges before
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ((enable & write) & ~$past(read_edge)) == 4'b0000);
 
 endmodule
