@@ -11,7 +11,7 @@ foreach vt {L R} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group]
   }
 }
-# the SLVT sequential cells only for the SRAMs' clock gates, which the RTL instantiates
+# the SLVT sequential cells only for the clock gates, which the RTL instantiates
 read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
