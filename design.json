@@ -2,8 +2,10 @@
   "top": "ept_tile",
   "files": [
     "rtl/common/ept_clock_gate.sv",
+    "rtl/common/ept_register_gate.sv",
     "rtl/common/ept_reset_sync.sv",
     "rtl/common/ept_sram.sv",
+    "rtl/common/ept_sram_gated.sv",
     "rtl/common/ept_sync.sv",
     "rtl/lane/ept_lane.sv",
     "rtl/lane/ept_lane_column.sv",
@@ -36,7 +38,6 @@
     "rtl/tile/ept_rob_scheduler.sv",
     "rtl/tile/ept_rob_station.sv",
     "rtl/tile/ept_row_store.sv",
-    "rtl/tile/ept_sram_gated.sv",
     "rtl/tile/ept_stager.sv",
     "rtl/tile/ept_store.sv",
     "rtl/tile/ept_tile.sv"

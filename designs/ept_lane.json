@@ -1,8 +1,11 @@
 {
   "top": "ept_lane",
   "files": [
+    "rtl/common/ept_clock_gate.sv",
+    "rtl/common/ept_register_gate.sv",
     "rtl/common/ept_reset_sync.sv",
     "rtl/common/ept_sram.sv",
+    "rtl/common/ept_sram_gated.sv",
     "rtl/common/ept_sync.sv",
     "rtl/lane/ept_lane.sv",
     "rtl/lane/ept_lane_column.sv",
@@ -31,7 +34,6 @@
   "bench": {
     "top": "ept_tile_tb",
     "files": [
-      "rtl/common/ept_clock_gate.sv",
       "rtl/tile/ept_bank_group.sv",
       "rtl/tile/ept_bank_pair.sv",
       "rtl/tile/ept_free_list.sv",
@@ -53,7 +55,6 @@
       "rtl/tile/ept_rob_scheduler.sv",
       "rtl/tile/ept_rob_station.sv",
       "rtl/tile/ept_row_store.sv",
-      "rtl/tile/ept_sram_gated.sv",
       "rtl/tile/ept_stager.sv",
       "rtl/tile/ept_store.sv",
       "rtl/tile/ept_tile.sv",

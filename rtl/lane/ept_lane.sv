@@ -139,6 +139,7 @@ module ept_lane #(
   ept_lane_queue u_queue (
     .clk            (clk),
     .reset          (reset),
+    .scan_enable    (scan_en),
     .write_valid    (lookup_valid_q),
     .write_kind     (lookup_kind_q),
     .write_slot     (lookup_slot_q),
@@ -321,6 +322,7 @@ module ept_lane #(
   ) u_projection (
     .clk            (clk),
     .reset          (reset),
+    .scan_enable    (scan_en),
     .row_reserve    (row_reserve),
     .row_matrix     (row_matrix),
     .row_two_beats  (row_two_beats),
@@ -351,24 +353,26 @@ module ept_lane #(
   logic [8*42-1:0]  read_data;
 
   ept_lane_pool u_pool (
-    .clk        (clk),
-    .reset      (reset),
-    .pool_valid (pool_valid),
-    .pool_token (pool_token),
-    .pool_bank  (pool_bank),
-    .pool_slice (pool_slice),
-    .pool_shift (pool_shift),
-    .hot_data   (response_data_q),
-    .token_data (token_data),
-    .read_valid (read_valid),
-    .read_bank  (read_bank),
-    .read_word  (read_word),
-    .read_data  (read_data)
+    .clk         (clk),
+    .reset       (reset),
+    .scan_enable (scan_en),
+    .pool_valid  (pool_valid),
+    .pool_token  (pool_token),
+    .pool_bank   (pool_bank),
+    .pool_slice  (pool_slice),
+    .pool_shift  (pool_shift),
+    .hot_data    (response_data_q),
+    .token_data  (token_data),
+    .read_valid  (read_valid),
+    .read_bank   (read_bank),
+    .read_word   (read_word),
+    .read_data   (read_data)
   );
 
   ept_lane_formatter u_formatter (
     .clk         (clk),
     .reset       (reset),
+    .scan_enable (scan_en),
     .complete    (complete),
     .owner_bag   (owner_bag),
     .drain_start (drain_start),

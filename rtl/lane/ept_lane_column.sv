@@ -1,5 +1,7 @@
 module ept_lane_column (
-  input  logic               clk,
+  input  logic               weight_clock,
+  input  logic               product_clock,
+  input  logic               sum_clock,
   input  logic [7:0]         weight_in,
   input  logic [3:0][2:0]    digits,
   input  logic               first,
@@ -30,10 +32,16 @@ module ept_lane_column (
     end
   end
 
-  // a bubble carries zero digits, so the sum runs every cycle without an enable
-  always_ff @(posedge clk) begin
+  // each stage is clocked only in the cycles in which it holds an element of a row
+  always_ff @(posedge weight_clock) begin
     weight <= weight_in;
+  end
+
+  always_ff @(posedge product_clock) begin
     product <= partial[0] + partial[1] + partial[2] + partial[3] + correction;
+  end
+
+  always_ff @(posedge sum_clock) begin
     sum <= first ? 21'(product) : sum + 21'(product);
   end
 

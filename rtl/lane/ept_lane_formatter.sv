@@ -1,6 +1,7 @@
 module ept_lane_formatter (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_enable,
 
   input  logic [1:0]      complete,
   input  logic [1:0][6:0] owner_bag,
@@ -132,36 +133,68 @@ module ept_lane_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each stage is clocked only when it takes a word
+  logic [3:0] stage_clock;
+  logic [3:0] stage_load;
+
+  assign stage_load = {lead_q, magnitude_q, read_q, active};
+
+  for (genvar k = 0; k < 4; k++) begin : g_stage_gate
+    ept_register_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[k]),
+      .test_enable (scan_enable),
+      .gated_clock (stage_clock[k])
+    );
+  end
+
+  always_ff @(posedge stage_clock[0]) begin
     read_word_q <= word;
     read_bag_q <= bag;
-    magnitude_word <= read_word_q;
-    magnitude_bag <= read_bag_q;
-    lead_word <= magnitude_word;
-    lead_bag <= magnitude_bag;
-    normal_word <= lead_word;
-    normal_bag <= lead_bag;
-    res_word <= normal_word;
-    res_bag <= normal_bag;
     for (int j = 0; j < 8; j++) begin
       value[j] <= read_data[42*j +: 42];
+    end
+  end
 
+  always_ff @(posedge stage_clock[1]) begin
+    magnitude_word <= read_word_q;
+    magnitude_bag <= read_bag_q;
+    for (int j = 0; j < 8; j++) begin
       magnitude[j] <= value[j][41] ? 42'd0 - value[j] : value[j];
       negative[j] <= value[j][41];
+    end
+  end
 
+  always_ff @(posedge stage_clock[2]) begin
+    lead_word <= magnitude_word;
+    lead_bag <= magnitude_bag;
+    for (int j = 0; j < 8; j++) begin
       lead_magnitude[j] <= magnitude[j];
       lead[j] <= lead_next[j];
       trailing[j] <= trailing_next[j];
       lead_negative[j] <= negative[j];
       lead_zero[j] <= magnitude[j] == 42'd0;
+    end
+  end
 
+  always_ff @(posedge stage_clock[3]) begin
+    normal_word <= lead_word;
+    normal_bag <= lead_bag;
+    for (int j = 0; j < 8; j++) begin
       exponent[j] <= 8'd112 + {2'b00, lead[j]};
       fraction[j] <= shifted[j][7:1];
       round_bit[j] <= shifted[j][0];
       sticky[j] <= 7'(trailing[j]) + 7'd9 <= 7'(lead[j]);
       normal_negative[j] <= lead_negative[j];
       normal_zero[j] <= lead_zero[j];
+    end
+  end
 
+  // port registers, on the free clock
+  always_ff @(posedge clk) begin
+    res_word <= normal_word;
+    res_bag <= normal_bag;
+    for (int j = 0; j < 8; j++) begin
       res_data[16*j +: 16] <= normal_zero[j] ? 16'h0000 : {normal_negative[j], rounded[j]};
     end
   end

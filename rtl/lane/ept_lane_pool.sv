@@ -10,6 +10,8 @@ module ept_lane_pool (
   input  logic [127:0]     hot_data,
   input  logic [16*21-1:0] token_data,
 
+  input  logic             scan_enable,
+
   input  logic             read_valid,
   input  logic             read_bank,
   input  logic [2:0]       read_word,
@@ -41,9 +43,30 @@ module ept_lane_pool (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 16; j++) begin
-      addend[j] <= 37'(value[j]) <<< pool_shift;
+  // addend and read selects load only with a beat, one gate a quarter of the elements
+  logic [3:0] beat_clock;
+
+  for (genvar q = 0; q < 4; q++) begin : g_beat_gate
+    ept_register_gate u_gate (
+      .clk         (clk),
+      .enable      (pool_valid),
+      .test_enable (scan_enable),
+      .gated_clock (beat_clock[q])
+    );
+
+    logic signed [36:0] quarter_addend [4];
+    logic [7:0]         quarter_read [4];
+
+    always_ff @(posedge beat_clock[q]) begin
+      for (int k = 0; k < 4; k++) begin
+        quarter_addend[k] <= 37'(value[4*q + k]) <<< pool_shift;
+        quarter_read[k] <= target & filled_next;
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_element
+      assign addend[4*q + k] = quarter_addend[k];
+      assign add_read[4*q + k] = quarter_read[k];
     end
   end
 
@@ -62,9 +85,6 @@ module ept_lane_pool (
         add_write[q] <= pool_valid ? target : 8'h00;
       end
     end
-    for (int j = 0; j < 16; j++) begin
-      add_read[j] <= target & filled_next;
-    end
   end
 
   // accumulate
@@ -82,13 +102,29 @@ module ept_lane_pool (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      for (int s = 0; s < 4; s++) begin
-        for (int j = 0; j < 16; j++) begin
-          if (add_write[j/4][4*b+s]) begin
-            acc[b][s][j] <= sum[j];
+  // one gate for each bank, slice and quarter, opened by its copy of the write select
+  logic [1:0][3:0][3:0] add_clock;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      for (genvar q = 0; q < 4; q++) begin : g_quarter
+        ept_register_gate u_gate (
+          .clk         (clk),
+          .enable      (add_write[q][4*b+s]),
+          .test_enable (scan_enable),
+          .gated_clock (add_clock[b][s][q])
+        );
+
+        logic [41:0] quarter_acc [4];
+
+        always_ff @(posedge add_clock[b][s][q]) begin
+          for (int k = 0; k < 4; k++) begin
+            quarter_acc[k] <= sum[4*q + k];
           end
+        end
+
+        for (genvar k = 0; k < 4; k++) begin : g_element
+          assign acc[b][s][4*q + k] = quarter_acc[k];
         end
       end
     end

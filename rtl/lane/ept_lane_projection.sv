@@ -3,6 +3,7 @@ module ept_lane_projection #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_enable,
 
   input  logic             row_reserve,
   input  logic [7:0]       row_matrix,
@@ -68,9 +69,25 @@ module ept_lane_projection #(
       row_two <= row_two_beats;
       row_base <= row_matrix;
     end
-    if (beat_valid) begin
-      row_data[beat_index] <= beat_data;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_beat
+    logic beat_clock;
+
+    ept_register_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid && beat_index == 1'(i)),
+      .test_enable (scan_enable),
+      .gated_clock (beat_clock)
+    );
+
+    logic [127:0] beat_word;
+
+    always_ff @(posedge beat_clock) begin
+      beat_word <= beat_data;
     end
+
+    assign row_data[i] = beat_word;
   end
 
   logic             active;
@@ -122,10 +139,19 @@ module ept_lane_projection #(
   end
 
   // the ring turns one element a cycle and is back at x[0] after each pass
-  always_ff @(posedge clk) begin
+  logic ring_clock;
+
+  ept_register_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (start || launch),
+    .test_enable (scan_enable),
+    .gated_clock (ring_clock)
+  );
+
+  always_ff @(posedge ring_clock) begin
     if (start) begin
       ring <= row_data;
-    end else if (launch) begin
+    end else begin
       for (int k = 0; k < 31; k++) begin
         ring[k] <= ring[k+1];
       end
@@ -141,6 +167,7 @@ module ept_lane_projection #(
   ept_lane_weights u_weights (
     .clk         (clk),
     .reset       (reset),
+    .scan_enable (scan_enable),
     .read_valid  (launch),
     .read_row    (engine_base + {3'b000, element}),
     .weight_row  (weight_row),
@@ -158,7 +185,7 @@ module ept_lane_projection #(
   logic [3:0][2:0]       digits;
   logic [7:0][3:0][2:0]  x_digits;
   logic [7:0]            column_first;
-  logic [2:0]            stage_valid;
+  logic [4:0]            stage_valid;
   logic [3:0]            stage_first;
   logic [5:0]            stage_copy;
   logic [5:0]            stage_final;
@@ -170,7 +197,7 @@ module ept_lane_projection #(
       stage_first <= '0;
       stage_copy <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], launch};
+      stage_valid <= {stage_valid[3:0], launch};
       stage_first <= {stage_first[2:0], launch && element == 5'd0};
       stage_copy <= {stage_copy[4:0], launch && last_element};
     end
@@ -215,16 +242,46 @@ module ept_lane_projection #(
     end
   end
 
-  // mac columns
+  // mac columns, with a gate for each stage of each eighth of the columns: the weight is taken,
+  // the product formed and the sum added only for an element of a row, three, four and five
+  // edges after its launch
   logic [COLUMNS*21-1:0] sums;
+  logic [7:0]            weight_clock;
+  logic [7:0]            product_clock;
+  logic [7:0]            sum_clock;
+
+  for (genvar g = 0; g < 8; g++) begin : g_stage_gate
+    ept_register_gate u_weight_gate (
+      .clk         (clk),
+      .enable      (stage_valid[2]),
+      .test_enable (scan_enable),
+      .gated_clock (weight_clock[g])
+    );
+
+    ept_register_gate u_product_gate (
+      .clk         (clk),
+      .enable      (stage_valid[3]),
+      .test_enable (scan_enable),
+      .gated_clock (product_clock[g])
+    );
+
+    ept_register_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (stage_valid[4]),
+      .test_enable (scan_enable),
+      .gated_clock (sum_clock[g])
+    );
+  end
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     ept_lane_column u_column (
-      .clk       (clk),
-      .weight_in (weight_pass[8*c +: 8]),
-      .digits    (x_digits[c * 8 / COLUMNS]),
-      .first     (column_first[c * 8 / COLUMNS]),
-      .sum       (sums[21*c +: 21])
+      .weight_clock  (weight_clock[c * 8 / COLUMNS]),
+      .product_clock (product_clock[c * 8 / COLUMNS]),
+      .sum_clock     (sum_clock[c * 8 / COLUMNS]),
+      .weight_in     (weight_pass[8*c +: 8]),
+      .digits        (x_digits[c * 8 / COLUMNS]),
+      .first         (column_first[c * 8 / COLUMNS]),
+      .sum           (sums[21*c +: 21])
     );
   end
 
@@ -242,12 +299,26 @@ module ept_lane_projection #(
   assign emptied = token_taken && taken == 2'd3;
   assign result_leaving = granted && grants == 3'd4;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (copy && stage_pass[5] == 2'(s / GROUPS)) begin
-        result[s] <= sums[(s % GROUPS)*16*21 +: 16*21];
-      end
+  for (genvar s = 0; s < 4; s++) begin : g_result
+    logic result_clock;
+
+    ept_register_gate u_gate (
+      .clk         (clk),
+      .enable      (copy && stage_pass[5] == 2'(s / GROUPS)),
+      .test_enable (scan_enable),
+      .gated_clock (result_clock)
+    );
+
+    logic [16*21-1:0] result_sums;
+
+    always_ff @(posedge result_clock) begin
+      result_sums <= sums[(s % GROUPS)*16*21 +: 16*21];
     end
+
+    assign result[s] = result_sums;
+  end
+
+  always_ff @(posedge clk) begin
     if (commit) begin
       result_bank <= commit_bank;
       result_shift <= commit_shift;

@@ -1,6 +1,7 @@
 module ept_lane_queue (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_enable,
 
   input  logic            write_valid,
   input  logic [1:0]      write_kind,
@@ -63,34 +64,76 @@ module ept_lane_queue (
     end
   end
 
-  // lookup entries
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      entry_kind[write_index] <= write_kind;
-      entry_row[write_index] <= (write_kind == KIND_HOT) ? write_slot : {2'b00, write_matrix};
-      entry_scale[write_index] <= write_scale;
-      entry_bag[write_index] <= write_bag;
-      entry_last[write_index] <= write_last;
-      entry_sequence[write_index] <= bag_sequence;
-    end
-  end
+  // one gate for each four entries, open for a lookup or a notice into one of them
+  logic [15:0] entry_clock;
 
-  // staging notices
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 64; e++) begin
-      if (write_valid && write_index == 6'(e)) begin
-        entry_staged[e] <= 2'b00;
-      end else if (notice_valid && notice_entry == 6'(e)) begin
-        entry_staged[e][notice_beat] <= 1'b1;
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    logic written;
+    logic noticed;
+
+    assign written = write_valid && write_index[5:2] == 4'(g);
+    assign noticed = notice_valid && notice_entry[5:2] == 4'(g);
+
+    ept_register_gate u_gate (
+      .clk         (clk),
+      .enable      (written || noticed),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock[g])
+    );
+
+    for (genvar k = 0; k < 4; k++) begin : g_entry
+      localparam int E = 4 * g + k;
+
+      logic [1:0] kind;
+      logic [9:0] row;
+      logic [3:0] scale;
+      logic [6:0] bag;
+      logic       last;
+      logic [1:0] sequence_number;
+      logic [1:0] staged;
+      logic [3:0] bank [2];
+      logic [5:0] address [2];
+
+      // lookup
+      always_ff @(posedge entry_clock[g]) begin
+        if (written && write_index[1:0] == 2'(k)) begin
+          kind <= write_kind;
+          row <= (write_kind == KIND_HOT) ? write_slot : {2'b00, write_matrix};
+          scale <= write_scale;
+          bag <= write_bag;
+          last <= write_last;
+          sequence_number <= bag_sequence;
+        end
       end
-    end
-  end
 
-  // staging words lie at address 192 and above, as H is at least 768, so the top two bits are not kept
-  always_ff @(posedge clk) begin
-    if (notice_valid) begin
-      entry_bank[notice_entry][notice_beat] <= notice_bank;
-      entry_address[notice_entry][notice_beat] <= notice_address[5:0];
+      // staging notices
+      always_ff @(posedge entry_clock[g]) begin
+        if (written && write_index[1:0] == 2'(k)) begin
+          staged <= 2'b00;
+        end else if (noticed && notice_entry[1:0] == 2'(k)) begin
+          staged[notice_beat] <= 1'b1;
+        end
+      end
+
+      // staging words lie at address 192 and above, as H is at least 768, so the top two bits are not kept
+      always_ff @(posedge entry_clock[g]) begin
+        if (noticed && notice_entry[1:0] == 2'(k)) begin
+          bank[notice_beat] <= notice_bank;
+          address[notice_beat] <= notice_address[5:0];
+        end
+      end
+
+      assign entry_kind[E] = kind;
+      assign entry_row[E] = row;
+      assign entry_scale[E] = scale;
+      assign entry_bag[E] = bag;
+      assign entry_last[E] = last;
+      assign entry_sequence[E] = sequence_number;
+      assign entry_staged[E] = staged;
+      assign entry_bank[E][0] = bank[0];
+      assign entry_bank[E][1] = bank[1];
+      assign entry_address[E][0] = address[0];
+      assign entry_address[E][1] = address[1];
     end
   end
 

@@ -1,6 +1,7 @@
 module ept_lane_weights (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_enable,
 
   input  logic         read_valid,
   input  logic [7:0]   read_row,
@@ -63,8 +64,12 @@ module ept_lane_weights (
     end
   end
 
+  // each sram is clocked only when enabled, and its output register only after a read
   for (genvar k = 0; k < 4; k++) begin : g_sram
-    ept_sram u_sram (
+    logic         row_clock;
+    logic [127:0] row_word;
+
+    ept_sram_gated u_sram (
       .clk        (clk),
       .enable     (enable[k]),
       .write      (write[k]),
@@ -72,14 +77,22 @@ module ept_lane_weights (
       .write_data (merged[k]),
       .read_data  (read_data[k])
     );
+
+    ept_register_gate u_row_gate (
+      .clk         (clk),
+      .enable      (read_edge[k]),
+      .test_enable (scan_enable),
+      .gated_clock (row_clock)
+    );
+
+    always_ff @(posedge row_clock) begin
+      row_word <= read_data[k];
+    end
+
+    assign weight_row[128*k +: 128] = row_word;
   end
 
-  // sram output register
-  always_ff @(posedge clk) begin
-    weight_row <= read_data;
-  end
-
-  // read edges, so that each use of a read word can be tied to its read
+  // read edges, the output register's enable, so that each use of a read word follows its read
   always_ff @(posedge clk) begin
     if (reset) begin
       read_edge <= 4'b0000;

@@ -1,7 +1,7 @@
 rtl/models/fakeram_256x128.sv
 rtl/common/ept_clock_gate.sv
 rtl/common/ept_sram.sv
-rtl/tile/ept_sram_gated.sv
+rtl/common/ept_sram_gated.sv
 rtl/tile/ept_bank_pair.sv
 rtl/tile/ept_bank_group.sv
 rtl/tile/ept_request_station.sv

@@ -3,7 +3,7 @@ ROOT := ../../..
 BUILD := $(ROOT)/build/unit_top
 VERILATE := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 3
 
-ROB_RTL := $(wildcard $(ROOT)/rtl/tile/ept_rob*.sv) $(ROOT)/rtl/tile/ept_sram_gated.sv $(ROOT)/rtl/common/ept_clock_gate.sv \
+ROB_RTL := $(wildcard $(ROOT)/rtl/tile/ept_rob*.sv) $(ROOT)/rtl/common/ept_sram_gated.sv $(ROOT)/rtl/common/ept_clock_gate.sv \
            $(ROOT)/rtl/common/ept_sram.sv $(ROOT)/rtl/models/fakeram_256x128.sv $(ROOT)/build/checks/cells/asap7_cells.v
 REG_RTL := $(wildcard $(ROOT)/rtl/tile/ept_reg*.sv) $(ROOT)/rtl/common/ept_sync.sv \
            $(ROOT)/rtl/common/ept_reset_sync.sv
