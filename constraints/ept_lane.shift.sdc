@@ -12,9 +12,6 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# scan enable held high: every register shifts
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -23,14 +20,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival clk]
 
-# scan
-set_input_delay {*}$shift -max 3000 [get_ports scan_in*]
+# scan. The scan enable is timed, not held at 1 by case analysis: it is also the test enable of
+# the registers' clock gates, and the timer passes no clock through a gate whose enable is a
+# constant 1, which would leave the registers behind it unclocked in this mode. Both the shift and
+# the functional paths into each scan flop are then timed at the shift clock.
+set_input_delay {*}$shift -max 3000 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$shift -max 3000 [get_ports scan_out*]
 
 # functional pins, held by the tester while it shifts
 set_input_delay {*}$shift -max 3000 [get_ports {lkp_valid lkp_kind* lkp_slot* lkp_matrix* lkp_scale* lkp_bag* lkp_last stg_* st_phase* st_rsp_* res_credit wgt_* rst_n}]
 set_output_delay {*}$shift -max 3000 [get_ports {lkp_credit st_req_* res_valid res_data* res_bag* res_word*}]
 
-# hold at every pin
+# hold at every pin. The tester moves the scan enable only between shifting and capture, at
+# least 1 ns after a shift clock edge, so that it reaches no register in the edge's hold window.
 set_input_delay {*}$shift -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$shift -min 1000 [get_ports scan_en]
 set_output_delay {*}$shift -min 0 [all_outputs]

@@ -15,9 +15,6 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# scan enable held high: every register shifts
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -43,6 +40,14 @@ set_input_delay {*}$register -max 3000 [get_ports {scan_in[36]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$register -max 3000 [get_ports {scan_out[36]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[36]}]
+
+# The scan enable is timed like the ports that the tester holds, not held at 1 by case analysis.
+# In the lanes it is also the test enable of the registers' clock gates, and the timer passes no
+# clock through a gate whose enable is a constant 1, which would leave the lanes' gated registers
+# unclocked in flat timing of this mode. The tester moves it only between shifting and capture,
+# at least 1 ns after a shift clock edge.
+set_input_delay {*}$main -max 3000 [get_ports scan_en]
+set_input_delay {*}$main -min 1000 [get_ports scan_en]
 
 # functional ports, held by the tester while it shifts
 set_input_delay {*}$main -max 3000 [get_ports {req_valid req_data* bag_ready mem_req_credit mem_rsp_*}]

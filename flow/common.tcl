@@ -170,13 +170,14 @@ proc plain_name {inst} {
 # A macro's clock pin joins the branch above the leaf of its nearest register, through a buffer
 # of the leaf's own size, so that the macro is clocked with the registers around it. A clock gate
 # (buffered 0) joins the branch itself and takes the leaf buffer's place before its macro.
-proc hang_on_register_tree {macros clock_pin {buffered 1}} {
+proc hang_on_register_tree {macros clock_pin {buffered 1} {registers {}}} {
   set block [ord::get_db_block]
-  set registers {}
-  foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$inst getMaster] isCore]} {
-      lappend registers $inst
+  if {[llength $registers] == 0} {
+    foreach inst [$block getInsts] {
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$inst getMaster] isCore]} {
+        lappend registers $inst
+      }
     }
   }
   foreach macro $macros {

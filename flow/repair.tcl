@@ -8,9 +8,13 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# a buffer at every port, so that no port drives or loads the logic directly
+# A buffer at every port, so that no port drives or loads the logic directly. The functional
+# constraints hold scan_en constant, which the repair passes by, but it switches in the shift mode,
+# so its port gets a buffer and its net a tree with the constant lifted.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

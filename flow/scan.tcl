@@ -57,13 +57,24 @@ proc stitch_scan_chains {clock first_chain chains band_height excluded_ends} {
   # Each chain ends on the free flop nearest its scan_out pin and starts on the one nearest its
   # scan_in pin, so that the paths to and from the ports stay short in the functional mode too.
   # A synchronizer's first stage must feed its second stage and nothing else, so it ends no chain.
+  # The ends are port registers, whose clock skew sign-off bounds, so they are taken from flops
+  # whose clock comes through no clock gate.
+  set free {}
+  foreach inst $order {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend free $inst
+    }
+  }
   set ends {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set port [expr {$first_chain + $chain}]
-    set last [nearest $order [$block findBTerm "scan_out\[$port\]"] $excluded_ends]
+    set last [nearest $free [$block findBTerm "scan_out\[$port\]"] $excluded_ends]
     set order [lsearch -all -inline -not -exact $order $last]
-    set first [nearest $order [$block findBTerm "scan_in\[$port\]"] {}]
+    set free [lsearch -all -inline -not -exact $free $last]
+    set first [nearest $free [$block findBTerm "scan_in\[$port\]"] {}]
     set order [lsearch -all -inline -not -exact $order $first]
+    set free [lsearch -all -inline -not -exact $free $first]
     lappend ends [list $first $last]
   }
   set length [expr {int(ceil([llength $order] / double($chains)))}]

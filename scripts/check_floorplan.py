@@ -20,6 +20,9 @@ CHANNEL = 12.0
 # lane
 LANE_UTILIZATION = 0.64
 LANE_UTILIZATION_TOLERANCE = 0.015
+# the outline frozen at the RTL freeze of release 1.0, its cells and macros at 64% utilization
+LANE_ROWS = 564
+LANE_OUTLINE = (189.0, 152.28)
 LANE_TOP_LAYER = "M6"
 LANE_PIN_REACH = 60.0
 LANE_STORE_PORTS = ("st_", "stg_")
@@ -115,9 +118,13 @@ def check_utilization(block, die, level):
         area += microns(block, master.getWidth()) * microns(block, master.getHeight())
     core = (die[2] - die[0]) * (die[3] - die[1])
     share = area / core
-    check(abs(share - LANE_UTILIZATION) <= LANE_UTILIZATION_TOLERANCE,
-          f"{level}: utilization {100 * share:.1f}% of cells, taps and macros is within "
-          f"{100 * LANE_UTILIZATION_TOLERANCE:.1f} points of {100 * LANE_UTILIZATION:.0f}%")
+    check(share <= LANE_UTILIZATION + LANE_UTILIZATION_TOLERANCE,
+          f"{level}: utilization {100 * share:.1f}% of cells, taps and macros is at most "
+          f"{100 * LANE_UTILIZATION_TOLERANCE:.1f} points over the {100 * LANE_UTILIZATION:.0f}% of the frozen outline")
+    outline = (die[2] - die[0], die[3] - die[1])
+    check(all(abs(have - frozen) < 1e-3 for have, frozen in zip(outline, LANE_OUTLINE)),
+          f"{level}: outline {outline[0]:.3f} by {outline[1]:.3f} um is the frozen "
+          f"{LANE_OUTLINE[0]:.3f} by {LANE_OUTLINE[1]:.3f} um")
 
 
 def srams(block):
@@ -260,7 +267,7 @@ def loads_through_buffers(net, wanted_pin):
     return found, ports
 
 
-def source_port(net):
+def source_port(net, through_gates=False):
     seen = set()
     while net is not None and net.getName() not in seen:
         seen.add(net.getName())
@@ -268,11 +275,22 @@ def source_port(net):
         if ports:
             return ports[0]
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1 or not buffer_like(drivers[0].getInst()):
+        if len(drivers) != 1:
             return None
-        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        driver = drivers[0].getInst()
+        if through_gates and driver.getMaster().getName().startswith("ICG"):
+            net = driver.findITerm("CLK").getNet()
+            continue
+        if not buffer_like(driver):
+            return None
+        inputs = [iterm for iterm in driver.getITerms() if iterm.isInputSignal()]
         net = inputs[0].getNet() if inputs else None
     return None
+
+
+def drives_sram(gate):
+    net = gate.findITerm("GCLK").getNet()
+    return net is not None and any(iterm.getInst().getMaster().getName() == SRAM for iterm in net.getITerms())
 
 
 def check_chains(block, chains, excluded, label, plain_registers=(None, 0)):
@@ -314,7 +332,7 @@ def check_chains(block, chains, excluded, label, plain_registers=(None, 0)):
                   f"to {ends[0] if ends else 'nothing'}")
             if not members:
                 continue
-            clocks = {source_port(flop.findITerm("CLK").getNet()) for flop in members}
+            clocks = {source_port(flop.findITerm("CLK").getNet(), through_gates=True) for flop in members}
             check(clocks == {clock}, f"{label}: chain {port} holds flops of {clock} alone (found {sorted(map(str, clocks))})")
             last = plain(members[-1].getName())
             check(not any(re.search(pattern, last) for pattern in excluded),
@@ -326,13 +344,20 @@ def check_chains(block, chains, excluded, label, plain_registers=(None, 0)):
                and source_port(inst.findITerm("SE").getNet()) != "scan_en"]
     check(not enables, f"{label}: every scan enable is fed from scan_en through buffers"
           + (f" ({len(enables)} are not)" if enables else ""))
+    # a gate before registers opens for every shift edge; the SRAMs' gates keep a tied-low test enable
+    gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")
+             and not drives_sram(inst)]
+    closed = [inst for inst in gates if source_port(inst.findITerm("SE").getNet()) != "scan_en"]
+    check(not closed, f"{label}: each of the {len(gates)} clock gates before registers takes scan_en as its "
+          "test enable" + (f" ({len(closed)} do not, such as {plain(closed[0].getName())})" if closed else ""))
 
 
 def check_lane(block, wanted, chains):
     die = check_outline(block, "ept_lane")
     check_utilization(block, die, "ept_lane")
-    check(abs(float(wanted["utilization"]) - LANE_UTILIZATION) < 1e-9,
-          f"ept_lane: the flow sizes the outline at {wanted['utilization']} utilization")
+    check(abs(float(wanted["utilization"]) - LANE_UTILIZATION) < 1e-9 and int(wanted["lane_rows"]) == LANE_ROWS,
+          f"ept_lane: the flow keeps the outline of {wanted['lane_rows']} rows frozen at "
+          f"{wanted['utilization']} utilization")
     weights = srams(block)
     check(len(weights) == 4, f"ept_lane: four weight SRAMs ({len(weights)})")
     check_pairs(block, weights, "ept_lane")

@@ -29,9 +29,11 @@ set core_area [expr {($cell_area * $placement_growth + $macro_area) / $utilizati
 # more than a multiple of 8 also keep the pins of copies flipped in y on the M4 tracks.
 set sites [expr {round($lane_width / $site_width)}]
 set width [expr {$sites * $site_width}]
-set rows [expr {8 * round(($core_area / $width / $row_height - 4) / 8.0) + 4}]
+set sized_rows [expr {8 * round(($core_area / $width / $row_height - 4) / 8.0) + 4}]
+set rows $lane_rows
 set height [expr {$rows * $row_height}]
 puts "outline: $sites sites by $rows rows, [format %.3f $width] by [format %.3f $height] um, for [format %.0f $cell_area] um2 of cells and [format %.0f $macro_area] um2 of macros"
+puts "outline: these cells at [format %.0f [expr {100 * $utilization}]]% utilization would take $sized_rows rows, utilization [format %.1f [expr {100 * ($cell_area * $placement_growth + $macro_area) / ($width * $height)}]]% in the frozen outline"
 
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl

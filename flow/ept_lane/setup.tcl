@@ -1,8 +1,11 @@
 source flow/common.tcl
 set extra_liberty_files {}
 
-# outline
+# outline, frozen at the RTL freeze of release 1.0 from its cells and macros at 64% utilization:
+# 700 sites by 564 rows. The clock gates of release 1.2 took the enable muxes out of most
+# registers, so the same outline now holds fewer cells.
 set utilization 0.64
+set lane_rows 564
 # as wide as the top's east arm needs for group 1 and the reorder buffer, four standing pairs of
 # SRAMs (16.72 + 12 + 16.72 um) back to back with 2 um between pairs and between the two groups
 set lane_width 189.0
