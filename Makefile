@@ -193,6 +193,64 @@ GATE_MODELS := $(CHECKS)/cells/asap7_cells.v rtl/models/fakeram_256x128.sv
 # since they set their own time scale
 bench: $(CHECKS)/cells/asap7_cells.v
 
+# Each lane of the bench runs beside release 1.1's lane, on the same inputs, and a run stops at the
+# first edge at which their outputs differ. The build folder holds a copy of the lane's top renamed
+# ept_lane_gated and 1.1's lane files taken from git with their modules renamed _v11, and
+# tests/unit/lane/ept_lane_lockstep.sv takes the name ept_lane with both inside.
+LOCKSTEP_DIR ?= build/lockstep
+LOCKSTEP_RELEASE := 054aa5a6e75fa43db15890548dbd711ec26cad37
+LOCKSTEP_RELEASE_FILES := rtl/common/ept_sram.sv rtl/models/fakeram_256x128.sv
+LOCKSTEP_RTL ?= rtl
+LOCKSTEP_RUNS ?= $(BENCH_RUNS)
+LOCKSTEP_SOURCES = $(patsubst rtl/%,$(LOCKSTEP_RTL)/%,$(filter-out rtl/lane/ept_lane.sv $(CHECKS)/cells/asap7_cells.v,$(BENCH_SOURCES))) \
+  tests/unit/lane/ept_lane_lockstep.sv $(LOCKSTEP_DIR)/rtl/*.sv $(CHECKS)/cells/asap7_cells.v
+.PHONY: lane-lockstep check-lockstep-bad
+lane-lockstep: $(CHECKS)/cells/asap7_cells.v
+	rm -rf $(LOCKSTEP_DIR)/rtl
+	mkdir -p $(LOCKSTEP_DIR)/rtl
+	git cat-file -e $(LOCKSTEP_RELEASE)^{commit} || { echo "FAIL  release 1.1 ($(LOCKSTEP_RELEASE)) is not in the history"; exit 1; }
+	files="$$(git ls-tree --name-only $(LOCKSTEP_RELEASE) rtl/lane/) $(LOCKSTEP_RELEASE_FILES)"; \
+	modules=$$(for file in $$files; do git show $(LOCKSTEP_RELEASE):$$file | sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p'; done | paste -sd '|'); \
+	for file in $$files; do \
+	  git show $(LOCKSTEP_RELEASE):$$file | sed -E "s/\b($$modules)\b/\1_v11/g" > $(LOCKSTEP_DIR)/rtl/$$(basename $$file .sv)_v11.sv || exit 1; \
+	done
+	sed -E 's/^module ept_lane\b/module ept_lane_gated/' $(LOCKSTEP_RTL)/lane/ept_lane.sv > $(LOCKSTEP_DIR)/rtl/ept_lane_gated.sv
+	grep -q "^module ept_lane_gated\b" $(LOCKSTEP_DIR)/rtl/ept_lane_gated.sv && grep -q "^module ept_lane_v11\b" $(LOCKSTEP_DIR)/rtl/ept_lane_v11.sv \
+	  || { echo "FAIL  no renamed lane in $(LOCKSTEP_DIR)/rtl"; exit 1; }
+	status=0; \
+	for run in $(LOCKSTEP_RUNS); do \
+	  log=$(LOCKSTEP_DIR)/$$run.log; \
+	  $(call simulate,ept_tile_tb,$(LOCKSTEP_SOURCES) $${run//:/ } +period_ns=0.667) > $$log 2>&1; \
+	  code=$$?; \
+	  difference=$$(grep -m1 "lanes differ" $$log | sed 's/.*lanes differ/lanes differ/'); \
+	  compared=$$(grep "^lanes compared at" $$log | awk -F': ' '{ split($$2, n, " "); lanes++; requests += n[3]; results += n[5] } END { \
+	    if (lanes) printf "%d lanes, %d requests and %d result words compared", lanes, requests, results }'); \
+	  if test -n "$$difference"; then echo "FAIL  $$run: $$difference"; status=1; \
+	  elif test $$code = 0 && grep -v "^lanes compared at" $$log | tail -1 | grep -q "^BENCH PASS" && test -n "$$compared"; then \
+	    echo "pass  $$run: $$compared"; \
+	  else echo "FAIL  $$run (exit $$code, see $$log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+# copies of the lane with one gate enable wrong must each differ from release 1.1 in the workload run
+LOCKSTEP_BAD := stage_load_swapped quarter_bank_swapped notice_gate_dropped
+check-lockstep-bad: $(CHECKS)/cells/asap7_cells.v
+	status=0; \
+	for name in $(LOCKSTEP_BAD); do \
+	  copy=$(LOCKSTEP_DIR)/bad/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  if ! patch -s -d $$copy -p1 < tests/cases/lockstep_bad/$$name.patch; then \
+	    echo "FAIL  $$name: the patch does not apply"; status=1; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory -s lane-lockstep LOCKSTEP_RTL=$$copy/rtl LOCKSTEP_DIR=$$copy/run LOCKSTEP_RUNS=+test=workload \
+	    > $$copy/result.txt 2>&1; \
+	  code=$$?; \
+	  if test $$code != 0 && grep -q "lanes differ" $$copy/result.txt; then \
+	    echo "ok    $$name: $$(grep -m1 "lanes differ" $$copy/result.txt | sed 's/.*lanes differ/lanes differ/')"; \
+	  else echo "FAIL  $$name: no difference from release 1.1 (see $$copy/result.txt)"; status=1; fi; \
+	done; \
+	exit $$status
+
 .PHONY: check-netlists check-views equiv check-scan check-xprop flat-sessions flat-timing bank-table check-targets signoff \
         check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-targets-bad check-bad
 
@@ -367,7 +425,7 @@ check-targets-bad:
 	  --sdc tests/cases/targets_bad/ept_tile.sdc
 
 check-bad: check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-budgets-bad \
-  check-targets-bad
+  check-targets-bad check-lockstep-bad
 
 # continuous integration: the function checks, the flow at full size through detailed routing, and
 # the checks that hold the placed and routed levels to their targets
