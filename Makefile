@@ -193,6 +193,20 @@ GATE_MODELS := $(CHECKS)/cells/asap7_cells.v rtl/models/fakeram_256x128.sv
 # since they set their own time scale
 bench: $(CHECKS)/cells/asap7_cells.v
 
+# share of the workload's cycles in which each register group of the lanes loads, from the workload
+# run with a counter bound into every lane; the lane's netlist gives each group's flip-flops, and
+# LOADS_POWER (sign-off's instances.tsv of the lane) their power
+LOADS_DIR ?= build/loads
+LOADS_NETLIST ?= build/ept_lane/synth.v
+LOADS_POWER ?=
+LOADS_COUNTER := tests/unit/lane/ept_lane_load_group.sv tests/unit/lane/ept_lane_loads.sv
+lane-loads: $(CHECKS)/cells/asap7_cells.v
+	mkdir -p $(LOADS_DIR)
+	$(call simulate,ept_tile_tb,$(filter-out $(CHECKS)/cells/asap7_cells.v,$(BENCH_SOURCES)) $(LOADS_COUNTER) \
+	  $(CHECKS)/cells/asap7_cells.v +test=workload +period_ns=0.667) > $(LOADS_DIR)/workload.log 2>&1
+	python3 scripts/load_shares.py --log $(LOADS_DIR)/workload.log $(if $(LOADS_NETLIST),--netlist $(LOADS_NETLIST)) \
+	  $(if $(LOADS_POWER),--instances $(LOADS_POWER)) | tee $(LOADS_DIR)/load_shares.txt
+
 .PHONY: check-netlists check-views equiv check-scan check-xprop flat-sessions flat-timing bank-table check-targets signoff \
         check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-targets-bad check-bad
 

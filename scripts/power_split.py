@@ -135,13 +135,49 @@ def table(title, header, rows):
     print()
 
 
+# what differs between the levels: the SRAMs' groups, the rows and the columns
+LEVELS = {
+    "ept_tile": {
+        "name": "the top",
+        "sram_group": lambda cell: "reorder SRAMs" if cell["unit"] == "reorder SRAMs" else "row store SRAMs",
+        "sram_kinds": [("Liberty", "Liberty"), ("assumed per macro", "assumed per macro")],
+        "kinds": ["lanes", "row store SRAMs, Liberty", "row store SRAMs, assumed per macro", "reorder SRAMs, Liberty",
+                  "reorder SRAMs, assumed per macro", "clock tree", "clock gates", "registers", "combinational logic",
+                  "added, path buffers", "added, hold padding", "added, remapped logic"],
+        "units": ["front end", "memory interface", "stager", "request stations", "bank groups", "return stations",
+                  "result buffers", "scheduler", "reorder SRAMs", "output queue", "stations", "port buffer",
+                  "register block", "resets", "lanes' ports", "scan", "top ports", "clock tree", "tie cells", "lanes"],
+        "columns": ["registers", "logic", "added cells", "clock tree", "SRAMs", "lanes"],
+        "valid": "bag_valid",
+    },
+    "ept_lane": {
+        "name": "the lane",
+        "sram_group": lambda cell: "weight SRAMs",
+        "sram_kinds": [("clock pin in enabled cycles", "clock pin, enabled cycles"),
+                       ("clock pin in idle cycles", "clock pin, idle cycles"),
+                       ("other Liberty power", "other Liberty power"), ("assumed per macro", "assumed per macro")],
+        "kinds": ["weight SRAMs, clock pin in enabled cycles", "weight SRAMs, clock pin in idle cycles",
+                  "weight SRAMs, other Liberty power", "weight SRAMs, assumed per macro", "clock tree", "clock gates",
+                  "registers", "combinational logic", "added, path buffers", "added, hold padding",
+                  "added, remapped logic"],
+        "units": ["ports", "queue", "scanner", "reader", "tracker", "projection", "weights", "pool", "formatter", "scan",
+                  "pins", "clock tree", "tie cells"],
+        "columns": ["registers", "logic", "added cells", "clock tree", "SRAMs"],
+        "valid": "res_valid",
+    },
+}
+
+# kinds that only some layouts hold, printed where present
+OPTIONAL_KINDS = {"clock gates"}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--instances", required=True, help="sign-off's power of each instance (instances.tsv)")
-    parser.add_argument("--report", required=True, help="sign-off's report of the top (report.json)")
-    parser.add_argument("--block-report", required=True, action="append",
+    parser.add_argument("--report", required=True, help="sign-off's report of the level (report.json)")
+    parser.add_argument("--block-report", default=[], action="append",
                         help="NAME=report.json of a hardened block that the top counts at its own run's power")
-    parser.add_argument("--limits", required=True, help="the top's limits, with [power] macro_mw")
+    parser.add_argument("--limits", required=True, help="the level's limits, with [power] macro_mw")
     parser.add_argument("--cells", required=True, help="cell table written by repair_classes.py --cells-out")
     parser.add_argument("--activity", required=True, help="sign-off's activity annotation of the workload")
     parser.add_argument("--sram-liberty", required=True, help="Liberty of the SRAM macro")
@@ -163,7 +199,11 @@ def main():
     cells = read_cells(args.cells)
     activity = read_activity(args.activity)
     edges = clock_edge_energy(args.sram_liberty, "clk")
-    figures = json.loads(Path(args.report).read_text()).get("figures", {})
+    report = json.loads(Path(args.report).read_text())
+    level = LEVELS.get(report.get("top"))
+    if level is None:
+        fail(f"{args.report}: top {report.get('top')} is neither of {sorted(LEVELS)}")
+    figures = report.get("figures", {})
     needed = ["power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
     if any(key not in figures for key in needed):
         fail(f"{args.report}: figures {needed} not all present")
@@ -188,6 +228,28 @@ def main():
     if unpowered != 0:
         fail(f"fill and tap cells draw {unpowered} W")
 
+    # SRAM clock edges: the Liberty charges the clock pin on every edge, enabled or not
+    def sram_parts(name):
+        master, internal, switching, leakage, power = instances[name]
+        clock = activity.get(name + ".clk")
+        enable = activity.get(name + ".ce_in")
+        if clock is None or enable is None:
+            fail(f"no activity for {name} clk or ce_in")
+        edges_per_second = clock[0]
+        clock_pin = (edges["rise_power"] + edges["fall_power"]) / 2 * edges_per_second * 1e3
+        duty = enable[1]
+        return {
+            "duty": duty,
+            "clock pin": clock_pin,
+            "clock pin, enabled cycles": clock_pin * duty,
+            "clock pin, idle cycles": clock_pin * (1 - duty),
+            "other internal and switching": (internal + switching) * 1e3 - clock_pin,
+            "leakage": leakage * 1e3,
+            "assumed per macro": macro_mw.get(master, 0.0),
+            "Liberty": power * 1e3,
+            "other Liberty power": power * 1e3 - clock_pin,
+        }
+
     # kind of every instance
     milliwatts = collections.Counter()
     by_unit = collections.defaultdict(collections.Counter)
@@ -205,17 +267,19 @@ def main():
             by_unit["lanes"]["lanes"] += block_power[master]
             continue
         if master == args.sram:
-            srams[name] = instances[name]
-            kind = "reorder SRAMs" if cell["unit"] == "reorder SRAMs" else "row store SRAMs"
-            assumed = macro_mw.get(master, 0.0)
-            milliwatts[kind + ", Liberty"] += power
-            milliwatts[kind + ", assumed per macro"] += assumed
-            by_unit[cell["unit"]]["SRAMs"] += power + assumed
+            srams[name] = sram_parts(name)
+            kind = level["sram_group"](cell)
+            for label, key in level["sram_kinds"]:
+                milliwatts[f"{kind}, {label}"] += srams[name][key]
+            by_unit[cell["unit"]]["SRAMs"] += power + srams[name]["assumed per macro"]
             continue
         if cell["group"] == "macro":
             fail(f"{name}: macro {master} has no figure")
         if cell["kind"] == "clock tree":
             kind = "clock tree"
+            column = "clock tree"
+        elif cell["group"] == "register" and master.startswith("ICG"):
+            kind = "clock gates"
             column = "clock tree"
         elif cell["group"] == "register":
             kind = "registers"
@@ -231,9 +295,7 @@ def main():
         by_unit[cell["unit"]][column] += power
 
     total = sum(milliwatts.values())
-    order = ["lanes", "row store SRAMs, Liberty", "row store SRAMs, assumed per macro", "reorder SRAMs, Liberty",
-             "reorder SRAMs, assumed per macro", "clock tree", "registers", "combinational logic",
-             "added, path buffers", "added, hold padding", "added, remapped logic"]
+    order = [kind for kind in level["kinds"] if kind not in OPTIONAL_KINDS or kind in milliwatts]
     if set(milliwatts) - set(order):
         fail(f"kinds without a row: {sorted(set(milliwatts) - set(order))}")
     lane_note = ", ".join(f"{count} x {block_power[name]:.2f} mW" for name, count in blocks.items())
@@ -242,14 +304,14 @@ def main():
         label = f"{kind} ({lane_note})" if kind == "lanes" else kind
         rows.append([label, f"{milliwatts[kind]:.2f}", f"{100 * milliwatts[kind] / total:.1f}"])
     rows.append(["total", f"{total:.2f}", "100.0"])
-    table("Power of the top by kind", ["Kind", "Power (mW)", "Share (%)"], rows)
+    table(f"Power of {level['name']} by kind", ["Kind", "Power (mW)", "Share (%)"], rows)
 
-    # the sign-off's own groups, from the same rows
+    # the sign-off's own groups, from the same rows; it counts clock gates as clock power
     added_power = milliwatts["added, path buffers"] + milliwatts["added, hold padding"] + milliwatts["added, remapped logic"]
     sram_power = sum(value for kind, value in milliwatts.items() if "SRAMs" in kind)
     checks = [
         ("power_mw", total),
-        ("clock_power_mw", milliwatts["clock tree"]),
+        ("clock_power_mw", milliwatts["clock tree"] + milliwatts["clock gates"]),
         ("sequential_power_mw", milliwatts["registers"]),
         ("combinational_power_mw", milliwatts["combinational logic"] + added_power),
         ("macro_power_mw", milliwatts["lanes"] + sram_power),
@@ -265,12 +327,10 @@ def main():
         fail(f"the split does not add up to the report's {', '.join(mismatch)}")
 
     # by unit
-    units = ["front end", "memory interface", "stager", "request stations", "bank groups", "return stations",
-             "result buffers", "scheduler", "reorder SRAMs", "output queue", "stations", "port buffer",
-             "register block", "resets", "lanes' ports", "scan", "top ports", "clock tree", "tie cells", "lanes"]
+    units = level["units"]
     if set(by_unit) - set(units):
         fail(f"units without a row: {sorted(set(by_unit) - set(units))}")
-    columns = ["registers", "logic", "added cells", "clock tree", "SRAMs", "lanes"]
+    columns = level["columns"]
     rows = []
     for unit in units:
         if unit not in by_unit:
@@ -280,31 +340,16 @@ def main():
                     + [f"{sum(values.values()):.2f}"])
     rows.append(["total"] + [f"{sum(by_unit[unit][column] for unit in by_unit):.2f}" for column in columns]
                 + [f"{total:.2f}"])
-    table("Power of the top by unit (mW)", ["Unit", *columns, "Total"], rows)
+    table(f"Power of {level['name']} by unit (mW)", ["Unit", *columns, "Total"], rows)
 
-    # SRAM clock edges: the Liberty charges the clock pin on every edge, enabled or not
-    rows = []
+    # SRAMs in enabled and idle cycles
     summary = collections.defaultdict(collections.Counter)
     for name in sorted(srams):
-        master, internal, switching, leakage, power = srams[name]
-        group = "reorder SRAMs" if cells[name]["unit"] == "reorder SRAMs" else "row store SRAMs"
-        clock = activity.get(name + ".clk")
-        enable = activity.get(name + ".ce_in")
-        if clock is None or enable is None:
-            fail(f"no activity for {name} clk or ce_in")
-        edges_per_second = clock[0]
-        clock_pin = (edges["rise_power"] + edges["fall_power"]) / 2 * edges_per_second * 1e3
-        duty = enable[1]
-        totals = summary[group]
+        totals = summary[level["sram_group"](cells[name])]
         totals["macros"] += 1
-        totals["duty"] += duty
-        totals["clock pin"] += clock_pin
-        totals["clock pin, enabled cycles"] += clock_pin * duty
-        totals["clock pin, idle cycles"] += clock_pin * (1 - duty)
-        totals["other internal and switching"] += (internal + switching) * 1e3 - clock_pin
-        totals["leakage"] += leakage * 1e3
-        totals["assumed per macro"] += macro_mw.get(master, 0.0)
-        totals["Liberty"] += power * 1e3
+        for key in ["duty", "clock pin", "clock pin, enabled cycles", "clock pin, idle cycles",
+                    "other internal and switching", "leakage", "assumed per macro", "Liberty"]:
+            totals[key] += srams[name][key]
     keys = ["clock pin, enabled cycles", "clock pin, idle cycles", "other internal and switching", "leakage",
             "assumed per macro"]
     rows = []
@@ -312,15 +357,17 @@ def main():
         rows.append([group, str(totals["macros"]), f"{100 * totals['duty'] / totals['macros']:.2f}"]
                     + [f"{totals[key]:.2f}" for key in keys]
                     + [f"{totals['Liberty'] + totals['assumed per macro']:.2f}"])
-    table("SRAMs of the top: clock-pin power in enabled and idle cycles (mW)",
+    table(f"SRAMs of {level['name']}: clock-pin power in enabled and idle cycles (mW)",
           ["SRAMs", "Macros", "Enabled (%)", *keys, "Total"], rows)
     energy = (edges["rise_power"] + edges["fall_power"]) * 1e12
     print(f"clock pin energy per cycle: {energy:.3f} pJ (rise and fall)")
     idle = sum(totals["clock pin, idle cycles"] for totals in summary.values())
     whole = sum(totals["Liberty"] + totals["assumed per macro"] for totals in summary.values())
-    print(f"clock pin in idle cycles: {idle:.2f} mW of the top SRAMs' {whole:.2f} mW")
-    print(f"clk runs at {activity['clk'][0] / 2e6:.1f} MHz in the workload; bag_valid is high {100 * activity['bag_valid'][1]:.2f} % of the time"
-          if "clk" in activity and "bag_valid" in activity else "no activity for the clk port or bag_valid")
+    print(f"clock pin in idle cycles: {idle:.2f} mW of {level['name']} SRAMs' {whole:.2f} mW")
+    valid = level["valid"]
+    print(f"clk runs at {activity['clk'][0] / 2e6:.1f} MHz in the workload; {valid} is high {100 * activity[valid][1]:.2f} % of the time"
+          if "clk" in activity and valid in activity else f"no activity for the clk port or {valid}")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -150,11 +150,13 @@ def route_length(words, start, vias, path, number):
 
 
 def read_def(path, vias):
-    design = {"components": {}, "pins": {}, "nets": {}, "units": None}
+    design = {"name": None, "components": {}, "pins": {}, "nets": {}, "units": None}
     with open(path) as handle:
         lines = enumerate(handle, 1)
         for number, line in lines:
-            if line.startswith("UNITS DISTANCE MICRONS"):
+            if line.startswith("DESIGN ") and design["name"] is None:
+                design["name"] = line.split()[1]
+            elif line.startswith("UNITS DISTANCE MICRONS"):
                 design["units"] = int(line.split()[3])
             elif line.startswith("VIAS "):
                 for number, words in def_statements(lines, "VIAS", path):
@@ -207,7 +209,7 @@ def parse_net(words, vias, path, number):
 
 
 # named cells by unit: the first pattern that matches gives the label
-LABELS = [
+TILE_LABELS = [
     (r"^u_front_end\.", "front end"),
     (r"^u_store\.u_mem_if\.", "memory interface"),
     (r"^u_store\.u_stager\.", "stager"),
@@ -228,9 +230,8 @@ LABELS = [
     (r"^u_reset", "resets"),
     (r"^lane_scan_", "scan"),
 ]
-LABEL_PATTERNS = [(re.compile(pattern), label) for pattern, label in LABELS]
 
-PORT_LABELS = [
+TILE_PORT_LABELS = [
     (r"^req_", "req port"),
     (r"^bag_", "bag port"),
     (r"^mem_", "memory port"),
@@ -240,7 +241,9 @@ PORT_LABELS = [
     (r"^rst", "reset port"),
     (r"^clk", "clock port"),
 ]
-LANE_LABELS = [
+
+# pins of a lane macro at the top
+LANE_PIN_LABELS = [
     (r"^st_req_", "lane st_req"),
     (r"^st_rsp_", "lane st_rsp"),
     (r"^st_phase", "lane st_phase"),
@@ -254,7 +257,7 @@ LANE_LABELS = [
     (r"^clk", "clock"),
 ]
 
-UNIT_OF_LABEL = {
+TILE_UNIT_OF_LABEL = {
     "bank SRAMs": "bank groups",
     "bank ports": "bank groups",
     "bank outputs": "bank groups",
@@ -270,7 +273,7 @@ QUEUE_SINKS = {"output queue", "stations", "port buffer", "scheduler"}
 SCAN_LABELS = {"scan", "scan port", "lane scan"}
 SCAN_ENABLE_LABELS = {"scan enable", "scan enable port"}
 
-KINDS = [
+TILE_KINDS = [
     "crossbar request buses",
     "return buses",
     "reorder buffer writes",
@@ -287,6 +290,89 @@ KINDS = [
     "other",
 ]
 
+TILE_UNITS = ["front end", "memory interface", "stager", "request stations", "bank groups", "return stations",
+              "result buffers", "scheduler", "reorder SRAMs", "output queue", "stations", "port buffer",
+              "register block", "resets", "lanes' ports", "scan", "top ports", "clock tree", "tie cells", "unknown"]
+
+# the hardened lane
+LANE_LABELS = [
+    (r"^u_projection\.u_weights\.g_sram\[", "weight SRAMs"),
+    (r"^u_projection\.u_weights\.weight_row\[", "weight row"),
+    (r"^u_projection\.u_weights\.", "weight control"),
+    (r"^u_projection\.g_column\[", "MAC columns"),
+    (r"^u_projection\.result\[", "projection result"),
+    (r"^u_projection\.(row_data|ring)\[", "row buffer"),
+    (r"^u_projection\.(x_read|x_sram|x_weight|x_digits|column_first)\[", "operand pipeline"),
+    (r"^u_projection\.", "projection control"),
+    (r"^u_pool\.acc\[", "accumulators"),
+    (r"^u_pool\.", "pool adder"),
+    (r"^u_formatter\.", "formatter"),
+    (r"^u_queue\.", "queue"),
+    (r"^u_reader\.", "reader"),
+    (r"^u_scanner\.", "scanner"),
+    (r"^u_tracker\.", "tracker"),
+    (r"^response_data_q\[", "response register"),
+    (r"^weight_(row|word|data)_q\[", "weight word register"),
+    (r"^(reset_n_q|lookup_\w+_q|notice_\w+_q|phase_q|response_\w+_q|result_credit_q|weight_valid_q)(\[|\$|$)",
+     "port registers"),
+]
+
+LANE_PORT_LABELS = [
+    (r"^lkp_", "lkp port"),
+    (r"^stg_", "stg port"),
+    (r"^st_phase", "st_phase port"),
+    (r"^st_req_", "st_req port"),
+    (r"^st_rsp_", "st_rsp port"),
+    (r"^res_", "res port"),
+    (r"^wgt_", "wgt port"),
+    (r"^scan_en$", "scan enable port"),
+    (r"^scan_", "scan port"),
+    (r"^rst", "reset port"),
+    (r"^clk", "clock port"),
+]
+
+LANE_UNIT_OF_LABEL = {
+    "weight SRAMs": "weights",
+    "weight row": "weights",
+    "weight control": "weights",
+    "MAC columns": "projection",
+    "projection result": "projection",
+    "row buffer": "projection",
+    "operand pipeline": "projection",
+    "projection control": "projection",
+    "accumulators": "pool",
+    "pool adder": "pool",
+    "response register": "ports",
+    "weight word register": "ports",
+    "port registers": "ports",
+}
+
+LANE_KINDS = [
+    "lookups and notices",
+    "queue reads",
+    "store requests",
+    "store answers",
+    "row buffer and ring",
+    "weight SRAM reads and writes",
+    "weight broadcast",
+    "MAC columns",
+    "column results",
+    "pool inputs",
+    "accumulators",
+    "accumulator reads",
+    "formatter",
+    "results",
+    "weight words",
+    "scan chains",
+    "scan enable",
+    "clock tree",
+    "hold padding",
+    "other",
+]
+
+LANE_UNITS = ["ports", "queue", "scanner", "reader", "tracker", "projection", "weights", "pool", "formatter", "scan",
+              "pins", "clock tree", "tie cells", "unknown"]
+
 
 def first_match(patterns, name):
     for pattern, label in patterns:
@@ -299,11 +385,10 @@ def compile_patterns(table):
     return [(re.compile(pattern), label) for pattern, label in table]
 
 
-PORT_PATTERNS = compile_patterns(PORT_LABELS)
-LANE_PATTERNS = compile_patterns(LANE_LABELS)
+LANE_PIN_PATTERNS = compile_patterns(LANE_PIN_LABELS)
 
 
-def path_kind(launch, capture):
+def shared_kind(launch, capture):
     both = launch | capture
     if both & {"clock", "clock port"} and not (both - {"clock", "clock port"}):
         return "clock tree"
@@ -311,6 +396,14 @@ def path_kind(launch, capture):
         return "scan enable"
     if capture and capture <= SCAN_LABELS | SCAN_ENABLE_LABELS | {"clock"} or both & {"scan port", "lane scan"}:
         return "scan chains"
+    return None
+
+
+def tile_path_kind(launch, capture):
+    both = launch | capture
+    kind = shared_kind(launch, capture)
+    if kind:
+        return kind
     if "memory port" in both:
         return "memory link"
     if both & {"req port", "bag port"}:
@@ -334,10 +427,78 @@ def path_kind(launch, capture):
     return "other"
 
 
+def lane_path_kind(launch, capture):
+    both = launch | capture
+    kind = shared_kind(launch, capture)
+    if kind:
+        return kind
+    if "st_req port" in capture:
+        return "store requests"
+    if launch & {"st_rsp port", "st_phase port"}:
+        return "store answers"
+    if both & {"lkp port", "stg port"}:
+        return "lookups and notices"
+    if "res port" in both:
+        return "results"
+    if "wgt port" in both or "weight word register" in launch:
+        return "weight words"
+    if capture & {"weight SRAMs", "weight row"}:
+        return "weight SRAM reads and writes"
+    if "MAC columns" in capture and "weight row" in launch:
+        return "weight broadcast"
+    if "MAC columns" in capture:
+        return "MAC columns"
+    if "projection result" in capture:
+        return "column results"
+    if "pool adder" in capture and launch & {"response register", "projection result"}:
+        return "pool inputs"
+    if capture & {"accumulators", "pool adder"}:
+        return "accumulators"
+    if "formatter" in capture and "accumulators" in launch:
+        return "accumulator reads"
+    if "formatter" in capture:
+        return "formatter"
+    if capture & {"row buffer", "operand pipeline"}:
+        return "row buffer and ring"
+    if "queue" in launch:
+        return "queue reads"
+    if "queue" in capture:
+        return "lookups and notices"
+    return "other"
+
+
+LEVELS = {
+    "ept_tile": {
+        "labels": compile_patterns(TILE_LABELS),
+        "ports": compile_patterns(TILE_PORT_LABELS),
+        "unit_of_label": TILE_UNIT_OF_LABEL,
+        "port_unit": "top ports",
+        "path_kind": tile_path_kind,
+        "kinds": TILE_KINDS,
+        "units": TILE_UNITS,
+        "name": "the top",
+        "own": "the top's own",
+    },
+    "ept_lane": {
+        "labels": compile_patterns(LANE_LABELS),
+        "ports": compile_patterns(LANE_PORT_LABELS),
+        "unit_of_label": LANE_UNIT_OF_LABEL,
+        "port_unit": "pins",
+        "path_kind": lane_path_kind,
+        "kinds": LANE_KINDS,
+        "units": LANE_UNITS,
+        "name": "the lane",
+        "own": "the lane",
+    },
+}
+
+REGISTER_MASTER = re.compile(r"(DFF|SDF|DHL|DLL|ICG|ASYNC)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True, help="synthesized netlist")
-    parser.add_argument("--def", dest="layout", required=True, help="routed DEF of the top")
+    parser.add_argument("--def", dest="layout", required=True, help="routed DEF of the top or the lane")
     parser.add_argument("--lef", required=True, action="append", help="technology, cell and macro LEF")
     parser.add_argument("--stage", action="append", default=[], help="NAME=DEF of a layout stage, in flow order")
     parser.add_argument("--cells-out", help="TSV of every cell with its origin, kind and unit")
@@ -361,6 +522,9 @@ def main():
     except (ParseError, ValueError, IndexError) as error:
         fail(str(error))
 
+    level = LEVELS.get(design["name"])
+    if level is None:
+        fail(f"{args.layout}: design {design['name']} is neither of {sorted(LEVELS)}")
     components = design["components"]
     nets = design["nets"]
     ports = design["pins"]
@@ -379,7 +543,7 @@ def main():
             return "macro"
         if master.startswith("TIE"):
             return "tie"
-        if re.match(r"(DFF|SDF|DHL|DLL|ICG|ASYNC)", master):
+        if REGISTER_MASTER.match(master):
             return "register"
         if re.match(r"(BUF|INV|HB)", master):
             return "buffer"
@@ -426,19 +590,19 @@ def main():
 
     # labels of the named ends of paths
     def cell_label(name):
-        label = first_match(LABEL_PATTERNS, name)
+        label = first_match(level["labels"], name)
         if label is None:
             fail(f"no unit for the named cell {name}")
         return label
 
     def port_label(port):
-        label = first_match(PORT_PATTERNS, port)
+        label = first_match(level["ports"], port)
         if label is None:
             fail(f"no label for port {port}")
         return label
 
     def lane_label(pin):
-        label = first_match(LANE_PATTERNS, pin)
+        label = first_match(LANE_PIN_PATTERNS, pin)
         if label is None:
             fail(f"no label for lane pin {pin}")
         return label
@@ -537,8 +701,8 @@ def main():
         if label in ("scan", "lane scan", "scan port", "scan enable", "scan enable port"):
             return "scan"
         if label.endswith(" port"):
-            return "top ports"
-        return UNIT_OF_LABEL.get(label, label)
+            return level["port_unit"]
+        return level["unit_of_label"].get(label, label)
 
     def nearest(net, backward, mark_macros=False):
         frontier = [net]
@@ -578,7 +742,7 @@ def main():
     # logic belongs to the registers it feeds, or where it feeds a macro or a port, to those that feed it
     def logic_unit(net):
         unit = nearest(net, False, True)
-        if unit in (None, "top ports", "macro"):
+        if unit in (None, level["port_unit"], "macro"):
             unit = nearest(net, True) or nearest(net, False)
         return unit or "unknown"
 
@@ -634,7 +798,7 @@ def main():
                 unit = unit_of_label(launch_label(instance, pin))
             elif instance is not None:
                 unit = nearest(root, True)
-        if unit is None or unit == "top ports":
+        if unit is None or unit == level["port_unit"]:
             unit = nearest(root, False)
         root_unit_cache[root] = unit or "unknown"
         return root_unit_cache[root]
@@ -642,7 +806,7 @@ def main():
     def classify_net(net):
         if nets[net]["use"] == "CLOCK":
             return "clock tree"
-        return path_kind(set(launches(net)), set(captures(net)))
+        return level["path_kind"](set(launches(net)), set(captures(net)))
 
     cell_path = {}
     cell_padded = {}
@@ -675,7 +839,7 @@ def main():
                 unit = "lanes' ports"
             elif name.startswith("hold"):
                 unit = nearest(out[0], False)
-                if unit in (None, "top ports"):
+                if unit in (None, level["port_unit"]):
                     unit = tree_unit(root)
             else:
                 unit = tree_unit(root)
@@ -738,13 +902,10 @@ def main():
         rows.append(["total", f"{sum(cells.values()):,}", f"{sum(cell_area.values()):,.1f}", f"{sum(wire.values()):,.0f}"])
         return rows
 
-    kind_order = KINDS + ["tie cells"]
+    kind_order = level["kinds"] + ["tie cells"]
     table("Added cells by kind of path", ["Kind", "Cells", "Area (um2)", "Wire (um)"], group_rows(cell_kind, kind_order))
 
-    unit_order = ["front end", "memory interface", "stager", "request stations", "bank groups", "return stations",
-                  "result buffers", "scheduler", "reorder SRAMs", "output queue", "stations", "port buffer",
-                  "register block", "resets", "lanes' ports", "scan", "top ports", "clock tree", "tie cells", "unknown"]
-    table("Added cells by unit", ["Unit", "Cells", "Area (um2)", "Wire (um)"], group_rows(cell_unit, unit_order))
+    table("Added cells by unit", ["Unit", "Cells", "Area (um2)", "Wire (um)"], group_rows(cell_unit, level["units"]))
 
     # the largest paths by their named launch and capture points
     paths = collections.Counter()
@@ -810,7 +971,7 @@ def main():
                          f"{len(new):,}", f"{sum(1 for name in new if name.startswith('hold')):,}",
                          f"{sum(1 for name in new if name in clock_cells):,}",
                          f"{sum(1 for name in new if name.startswith('remap')):,}"])
-        table("Cells of the top by stage (without fill, taps and macros), and the added cells of the final layout by the stage that first holds them",
+        table(f"Cells of {level['name']} by stage (without fill, taps and macros), and the added cells of the final layout by the stage that first holds them",
               ["Stage", "Cells", "Area (um2)", "First seen", "of them hold", "clock", "remapped"], rows)
         # kinds by the stage that added them
         stage_names = [stage for stage, _ in stage_components]
@@ -834,7 +995,7 @@ def main():
     fill = sum(1 for name in components if group[name] == "fill")
     taps = sum(1 for name in components if group[name] == "tap")
     wire_total = sum(record["length"] for record in nets.values()) / micron
-    print(f"synthesized cells of the top's own: {synthesized_own:,}")
+    print(f"synthesized cells of {level['own']}: {synthesized_own:,}")
     print(f"synthesized cells no longer in the layout: {len(removed_own):,}")
     print(f"cells not made by synthesis: {len(added):,}")
     print(f"cells of the layout (without fill, taps and macros): {len(counted):,}"
@@ -870,4 +1031,5 @@ def main():
                 out.write(f"{name}\t{components[name]}\t{kind_group}\t{origin}\t{kind}\t{unit}\t{area[name]:.4f}\t{first_stage.get(name, '')}\t{launch}\t{capture}\n")
 
 
-main()
+if __name__ == "__main__":
+    main()
