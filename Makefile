@@ -200,6 +200,7 @@ LOADS_DIR ?= build/loads
 LOADS_NETLIST ?= build/ept_lane/synth.v
 LOADS_POWER ?=
 LOADS_COUNTER := tests/unit/lane/ept_lane_load_group.sv tests/unit/lane/ept_lane_loads.sv
+.PHONY: lane-loads
 lane-loads: $(CHECKS)/cells/asap7_cells.v
 	mkdir -p $(LOADS_DIR)
 	$(call simulate,ept_tile_tb,$(filter-out $(CHECKS)/cells/asap7_cells.v,$(BENCH_SOURCES)) $(LOADS_COUNTER) \
@@ -208,7 +209,7 @@ lane-loads: $(CHECKS)/cells/asap7_cells.v
 	  $(if $(LOADS_POWER),--instances $(LOADS_POWER)) | tee $(LOADS_DIR)/load_shares.txt
 
 .PHONY: check-netlists check-views equiv check-scan check-xprop flat-sessions flat-timing bank-table check-targets signoff \
-        check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-targets-bad check-bad
+        check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-targets-bad check-t8-bad check-bad
 
 # the latest layout stage of a level, chosen when the recipe runs
 latest_stage = stage=$$(ls -v build/$(1)/[0-9]*_*.odb build/$(1)/final.odb 2>/dev/null | grep -v _check | tail -1); \
@@ -380,8 +381,42 @@ check-targets-bad:
 	  --tile-report tests/cases/targets_bad/ept_tile.report.json --lane-report tests/cases/targets_bad/ept_lane.report.json \
 	  --sdc tests/cases/targets_bad/ept_tile.sdc
 
+# Each use of an SRAM's read data must come one edge after a read edge of that SRAM, which an idle
+# SRAM's held word hides from the benches. Copies of the RTL that take read data late or drop a
+# read's enable must each fail the named assertion in a unit bench.
+T8_BAD := pair_reread_skipped:bank_output_after_read pair_read_early:bank_output_after_read \
+  group_valid_early:group_return_after_read group_select_early:group_return_data \
+  rob_enable_dropped:rob_read_edge queue_capture_late:queue_capture_after_read
+ROB_UNIT_RTL := rtl/tile/ept_rob.sv rtl/tile/ept_rob_output_queue.sv rtl/tile/ept_rob_result_buffer.sv \
+  rtl/tile/ept_rob_scheduler.sv rtl/tile/ept_rob_station.sv rtl/tile/ept_sram_gated.sv rtl/common/ept_clock_gate.sv \
+  rtl/common/ept_sram.sv rtl/models/fakeram_256x128.sv
+
+check-t8-bad: $(CHECKS)/cells/asap7_cells.v
+	status=0; \
+	for case in $(T8_BAD); do \
+	  name=$${case%%:*}; label=$${case#*:}; copy=$(CHECKS)/bad/t8/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  if ! patch -s -d $$copy -p1 < tests/cases/t8_bad/$$name.patch; then \
+	    echo "FAIL  $$name: the patch does not apply"; status=1; continue; \
+	  fi; \
+	  case $$name in \
+	    rob_*|queue_*) top=ept_rob_tb; \
+	      sources="tests/unit/top/ept_rob_tb.sv $(addprefix $$copy/,$(ROB_UNIT_RTL)) $(CHECKS)/cells/asap7_cells.v +ready=1 +seed=2";; \
+	    *) top=ept_store_tb; \
+	      sources=$$(sed -e "s#^rtl/#$$copy/rtl/#" -e "s#^build/checks/#$(CHECKS)/#" tests/unit/store/files.f);; \
+	  esac; \
+	  if $(call simulate,$$top,$$sources) > $$copy/run.log 2>&1; then \
+	    echo "FAIL  $$name: the run ended without an error (see $$copy/run.log)"; status=1; \
+	  elif $(call assertion_failed,$$label,$$copy/run.log); then \
+	    echo "ok    $$name: $$label fails"; \
+	  else \
+	    echo "FAIL  $$name: no failure of $$label (see $$copy/run.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 check-bad: check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-budgets-bad \
-  check-targets-bad
+  check-targets-bad check-t8-bad
 
 # continuous integration: the function checks, the flow at full size through detailed routing, and
 # the checks that hold the placed and routed levels to their targets

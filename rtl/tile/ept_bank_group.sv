@@ -118,4 +118,11 @@ module ept_bank_group #(
     return_data <= output_upper ? pair_data[1] : pair_data[0];
   end
 
+  // checks
+  // a return takes a read that no write took, from its pair's output register
+  group_return_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+    return_valid |-> $past(port_read && !write_select[port_bank], 3));
+  group_return_data: assert property (@(posedge clk) disable iff (!rst_n)
+    return_valid |-> return_data === ($past(port_bank[1], 3) ? $past(pair_data[1]) : $past(pair_data[0])));
+
 endmodule

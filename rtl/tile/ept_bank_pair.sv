@@ -61,4 +61,13 @@ module ept_bank_pair (
     read_data <= upper_read ? bank_data[1] : bank_data[0];
   end
 
+  // checks
+  // An idle bank gets no clock edge and keeps its last word, so the bank output register must
+  // take a read's word at the edge right after the bank's read edge, as the bank's enable shows.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_check
+    bank_output_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+      $past(port_read[bank] && !write_select[bank], 2)
+      |-> $past(bank_enable[bank] && !write_select[bank], 2) && read_data === $past(bank_data[bank]));
+  end
+
 endmodule

@@ -149,4 +149,10 @@ module ept_rob #(
   assign bag_data = port_beat[255:0];
   assign bag_last = port_beat[256] && port_valid;
 
+  // checks
+  // An idle sram gets no clock edge and keeps its last word, so the queue must take a quad at the
+  // edge right after the srams' read edge, two edges after the read starts.
+  rob_read_edge: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(read_start, 2) |-> $past(sram_enable && !sram_write));
+
 endmodule

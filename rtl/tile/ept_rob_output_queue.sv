@@ -75,5 +75,7 @@ module ept_rob_output_queue (
     capture |-> count <= 3'd2);
   queue_reserve_bound: assert property (@(posedge clk) disable iff (!rst_n)
     read_start |-> room);
+  queue_capture_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+    capture |-> $past(read_start, 2));
 
 endmodule
