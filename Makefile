@@ -441,10 +441,11 @@ check-targets-bad:
 
 # Each use of an SRAM's read data must come one edge after a read edge of that SRAM, which an idle
 # SRAM's held word hides from the benches. Copies of the RTL that take read data late or drop a
-# read's enable must each fail the named assertion in a unit bench.
+# read's enable must each fail the named assertion in a unit bench, the top's and the lane's.
 T8_BAD := pair_reread_skipped:bank_output_after_read pair_read_early:bank_output_after_read \
   group_valid_early:group_return_after_read group_select_early:group_return_data \
-  rob_enable_dropped:rob_read_edge queue_capture_late:queue_capture_after_read
+  rob_enable_dropped:rob_read_edge queue_capture_late:queue_capture_after_read \
+  weights_read_dropped:write_after_read projection_read_late:weight_after_read
 ROB_UNIT_RTL := rtl/tile/ept_rob.sv rtl/tile/ept_rob_output_queue.sv rtl/tile/ept_rob_result_buffer.sv \
   rtl/tile/ept_rob_scheduler.sv rtl/tile/ept_rob_station.sv rtl/common/ept_sram_gated.sv rtl/common/ept_clock_gate.sv \
   rtl/common/ept_sram.sv rtl/models/fakeram_256x128.sv
@@ -458,6 +459,9 @@ check-t8-bad: $(CHECKS)/cells/asap7_cells.v
 	    echo "FAIL  $$name: the patch does not apply"; status=1; continue; \
 	  fi; \
 	  case $$name in \
+	    weights_*|projection_*) top=ept_lane_tb; \
+	      sources="tests/unit/lane/ept_lane_tb.sv $$copy/rtl/common/*.sv $$copy/rtl/lane/*.sv $$copy/rtl/models/fakeram_256x128.sv \
+	        $(CHECKS)/cells/asap7_cells.v";; \
 	    rob_*|queue_*) top=ept_rob_tb; \
 	      sources="tests/unit/top/ept_rob_tb.sv $(addprefix $$copy/,$(ROB_UNIT_RTL)) $(CHECKS)/cells/asap7_cells.v +ready=1 +seed=2";; \
 	    *) top=ept_store_tb; \

@@ -367,7 +367,8 @@ module ept_lane_projection #(
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_valid && (active || row_busy || result_full)));
 
   // the columns take a weight row only from a read of all four SRAMs two edges before
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) stage_valid[2] |-> $past(weight_read) == 4'b1111);
+  weight_after_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    stage_valid[2] |-> $past(weight_read) == 4'b1111);
 
   // a copy never overwrites a row that still waits for its bag
   assert property (@(posedge clk) disable iff (reset !== 1'b0) copy && result_full |-> emptied);

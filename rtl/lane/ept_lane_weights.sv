@@ -105,6 +105,7 @@ module ept_lane_weights (
   assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_valid && (write_valid || step != 2'b00)));
 
   // a merged word is written back only into an SRAM whose word was read two edges before
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ((enable & write) & ~$past(read_edge)) == 4'b0000);
+  write_after_read: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    ((enable & write) & ~$past(read_edge)) == 4'b0000);
 
 endmodule
