@@ -8,7 +8,10 @@ model check (*Kaleidoscope-EPT specification*, section Protocol model check), ro
 routed top's timing, and rows T1 to T12 from a review of the changes for release 1.1 of the top
 (the reorder buffer's place, clock gates on the top's SRAMs, the reorder buffer's late clock, a
 station on the lanes' result buses, the ECO stage's extraction). That review read documents,
-RTL, scripts and the kit's tables and ran nothing; its figures are estimates. Bench runs are named by their plusargs and belong to the top-level testbench.
+RTL, scripts and the kit's tables and ran nothing; its figures are estimates. Rows G1 to G7 come
+from a review of the clock gating planned for the lane of release 1.2, held before its RTL was
+written; it read the plan, the lane's RTL, constraints and clock scripts and ran the timer on a
+three-cell netlist of a gate and two flops. Bench runs are named by their plusargs and belong to the top-level testbench.
 ``make model`` runs the protocol models. A cover that does not exist yet is marked not yet run.
 
 .. list-table::
@@ -284,9 +287,14 @@ RTL, scripts and the kit's tables and ran nothing; its figures are estimates. Be
      - With the gates, an idle SRAM gets no edge and keeps its last read word where the model
        drove X, so read data taken a cycle late would look correct in the bench.
      - minor
-     - Not done: RTL assertions that tie each use of read data to a read edge two edges earlier,
-       in the bank pair and the output queue.
-     - Open.
+     - RTL assertions tie each use of read data to a read edge of its SRAM: the bank pair's
+       output register, the group's return, the reorder buffer's read and its output queue's
+       capture at the top, and in the lane the weight store's merged write-back and the columns'
+       capture of a weight row.
+     - ``make check-t8-bad``: eight copies of the RTL that take read data late or drop a read's
+       enable, each failing its named assertion in a unit bench. One of them, a bank that skips
+       its enable on a repeated address, passes all twelve bench runs without the assertions.
+       All twelve bench runs pass with them, in both simulators.
    * - T9
      - At one bag every four cycles the reorder SRAMs are enabled in every cycle, so their gates
        save nothing at the rated rate, and the power target behind the RTL change stood in no
@@ -318,3 +326,65 @@ RTL, scripts and the kit's tables and ran nothing; its figures are estimates. Be
      - Each target is reported against the runs that measure it, and a target that three
        attempts miss is listed with its best figure.
      - Sign-off's figures and ``make check-targets``, with the run named in the record.
+   * - G1
+     - With most of the lane's registers behind gates, the clock stage would hang each weight
+       SRAM's gate beside its nearest register, often a gated one such as the weight store's
+       output register. The SRAM would then get an edge only when that register's gate opened,
+       so a matrix word's read and write and the first read of every pass would be lost, and
+       timing would not show it.
+     - serious
+     - The SRAMs' gates join the branch above the leaf of the nearest register whose clock
+       reaches the port through buffers alone, and the clock stage stops if an SRAM's gate is
+       clocked through another gate.
+     - The lane's clock stage log (989 registers on free branches, each SRAM gate on a root
+       branch) and sign-off's gate-level bench on the routed lane.
+   * - G2
+     - Both levels' shift-mode constraints held ``scan_en`` at 1 by case analysis. The timer
+       passes no clock through a gate whose test enable is a constant 1 (seen on the three-cell
+       netlist: the flop behind the gate has no timed path), so about 15,700 registers of each
+       lane would drop out of shift timing, at the lane and in flat timing.
+     - serious
+     - ``scan_en`` is timed in the shift mode of both levels instead, changing at least 1 ns
+       after a shift edge, and its port gets a buffer and a tree. Both the shift and the
+       functional paths into each scan flop are then timed at the shift clock.
+     - Sign-off's slack check in the shift mode at both levels, and the shift sessions of
+       ``make flat-timing``.
+   * - G3
+     - The floorplan check traced a flop's clock through buffers only, so every chain of the
+       gated lane would fail its one-clock test.
+     - minor
+     - The check follows a clock through gates, and requires ``scan_en`` as the test enable of
+       every gate before registers.
+     - ``make check-floorplan`` and ``make check-floorplan-bad``.
+   * - G4
+     - The stitcher ends each chain on the scan flop nearest the pin, which could be a gated
+       register, while the chain ends are port registers whose skew sign-off bounds.
+     - minor
+     - Chains start and end on flops of the free clock.
+     - Sign-off's port-register skew check in both modes.
+   * - G5
+     - The proposed assertions tied the columns' capture to the weight store's read edge but not
+       to what the output register loaded, so gating it with the SRAM's enable, one edge early,
+       would pass them.
+     - minor
+     - Assertions on the output register's own value were written and removed: the simulator
+       that sign-off runs samples a register on a gated clock after its update at the same edge,
+       so they failed on the correct design. Such a fault is caught by the lockstep comparison
+       (G6) and by the bench's data checks, which a copy gated one edge early fails.
+     - ``make lane-lockstep`` and the lane's unit bench.
+   * - G6
+     - The equivalence check proves the netlist equal to the gated RTL only, so a wrong gate
+       enable would be on both sides, and the four-state reset check opens no gate.
+     - minor
+     - Each lane of the bench runs in lockstep with release 1.1's lane, on the same inputs, and
+       the first difference at the outputs stops the run.
+     - ``make lane-lockstep`` (all twelve runs) and ``make check-lockstep-bad`` (three faults in
+       gate enables, each seen to differ).
+   * - G7
+     - Moving the gated SRAM wrapper breaks four file lists, two sentences of the specification
+       become false (the only clock gates being the top's, the chains not depending on gates),
+       and the project's SRAM model drives X on every edge without an enable, holding its word
+       only because the gate removes those edges.
+     - minor
+     - The file lists and the specification are corrected.
+     - The benches, ``make check-t8-bad`` and the specification.

@@ -70,7 +70,7 @@ Targets
    * - external delay of other ports in the functional mode
      - 41% of the period of their clock
    * - external delay of every port in the shift mode
-     - 3.0 ns
+     - 3.0 ns; ``scan_en`` changes at least 1 ns after a shift clock edge
    * - port drive and load
      - inputs driven by ``BUFx4_ASAP7_75t_L``, outputs loaded with at least 5 fF
    * - threshold voltage mix
@@ -93,6 +93,9 @@ Targets
        run
    * - power of the top's own logic
      - at most 200 mW on the workload run, the lanes not counted (from release 1.1)
+   * - power of a lane and of the tile
+     - at most 45 mW a lane and 315 mW the tile on the workload run, each lane counted at its own
+       run's figure (from release 1.2)
 
 
 Units
@@ -392,8 +395,11 @@ The macro's timing view charges 1.345 pJ to its clock pin on every edge, whether
 not, which is about 4.0 mW a macro at 1.5 GHz and 81 mW for the 20, against the top's power target
 of 200 mW. A row-store bank is enabled in a small share of the cycles, so the gates save most of
 that. The gates change no latency. The macro keeps its own enable, so a gate that is held open
-changes nothing but power. While its clock is stopped a macro's read data hold their last value
-instead of going unknown, which nothing uses. The lanes' weight SRAMs are not gated.
+changes nothing but power. The project's model drives X on every edge without an enable, so a
+macro's read data hold their last value only because the gate removes those edges; nothing uses
+them, and assertions tie each use of read data to a read edge of its SRAM. From release 1.2 the
+lane's four weight SRAMs are clocked through the same wrapper, each enabled by exactly its
+enable; the workload enables them in about 11% of its cycles.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +525,8 @@ The main clock ``clk`` clocks everything but the register port. The register clo
 clocks the register port and its side of the crossing, and is asynchronous to ``clk``. Their
 periods are given in `Targets`_. The SDC clock names equal the port names in both modes.
 
-The only clock gates are those of the top's 20 SRAMs (see `Memories`_). Each is the kit's
+The clock gates are those of the 36 SRAMs (see `Memories`_) and, from release 1.2, those of the
+lane's register groups (see `Clock gating in the lane`_). Each SRAM's gate is the kit's
 integrated gate ``ICGx8DC_ASAP7_75t_SL`` behind the wrapper ``ept_clock_gate``: a latch that is
 open while ``clk`` is low and holds the enable through the high phase, followed by an AND, so the
 gated clock cannot glitch. The cell is instantiated, not described as a latch, so that every
@@ -529,7 +536,7 @@ clock slew at SS, which the x5 and smaller cells exceed. The gate's test enable 
 the shift mode the enables come from scan flops like every other signal, so the SRAMs make random
 accesses while the chains shift, as they did before the gates, and their clocks stay timed in that
 mode: with the test enable held high, the timer would pass no edge through the gate there. The
-SRAMs are on no chain, so the chains do not depend on the gates.
+SRAMs are on no chain, so the chains do not depend on their gates.
 
 Each register access crosses from ``clk_reg`` to ``clk`` as a request and comes back as an
 acknowledge, each through a two-flop synchronizer (``ept_sync``). The address, write data and read
@@ -562,6 +569,100 @@ A lane's chains cross the tile between the lane's inner corner and the north edg
 which the functional mode's port budget of 41% leaves no room for, so each passes a plain register
 on ``clk`` in the top at either end. The kit's scan flop has only an inverting output, so every flop
 of a chain inverts the bit that it shifts. In the functional mode ``scan_en`` is held low.
+
+The lane's register gates take ``scan_en`` as their test enable, so in the shift mode every gated
+register takes every shift edge, and a lane's chains run through gated and free registers alike.
+Each chain starts and ends on a register of the free clock, since the chain's ends are port
+registers whose clock skew is bounded. The timer passes no clock through a gate whose test enable
+is held at a constant 1, so the shift mode's constraints do not hold ``scan_en`` by case analysis:
+they time it like the ports that the tester holds, and the tester changes it only between shifting
+and capture, at least 1 ns after a shift clock edge. Both the shift and the functional paths into
+each scan flop are then timed at the shift clock.
+
+
+Clock gating in the lane
+------------------------
+
+From release 1.2 the lane's register groups that idle are clocked only in the cycles in which
+they load. The plan follows the loads that release 1.1's lane makes in the workload run
+(``make lane-loads``; *Lane sign-off*, section Release 1.1: where the
+lane's power goes). Each gate is the kit's ``ICGx4_ASAP7_75t_SL`` behind the wrapper
+``ept_register_gate``, whose clock pin takes 2.2 fF against the SRAM gate's 5.9 fF, because it
+drives the root of a clock tree rather than a macro pin. Its enable is exactly the load condition
+of the registers behind it. Where that is the registers' whole load condition they have no enable
+of their own, so the gate is part of the function; the queue's entries keep their own enables
+behind a gate for four entries.
+
+.. list-table:: Register gates of a lane at 64 MAC columns
+   :header-rows: 1
+   :widths: 26 12 14 30 18
+
+   * - Registers
+     - Flops
+     - Gates
+     - Enable
+     - Loads in 1.1's workload
+   * - pool accumulators, one gate for each bank, slice and quarter of the 16 elements
+     - 5,376
+     - 32 of 168
+     - the write select's copy for that quarter
+     - 0.56% a slice
+   * - pool addends and read selects
+     - 720
+     - 4 of 180
+     - a pooling beat's valid
+     - about 6% (the addends changed in 70%)
+   * - queue entries, four to a gate
+     - 3,072
+     - 16 of 192
+     - a lookup or a staging notice into one of the four
+     - about 1%
+   * - projection row buffer
+     - 256
+     - 2 of 128
+     - a beat of that half landing
+     - 0.32% a half
+   * - projection ring
+     - 256
+     - 1
+     - a row's start or an element's launch
+     - 10.1%
+   * - MAC columns, weight, product and sum stages, for each eighth of the columns
+     - 2,880
+     - 24 of 64, 128 and 168
+     - the launch, delayed three, four and five edges
+     - about 10%
+   * - projection result register
+     - 1,344
+     - 4 of 336
+     - the copy of a finished row into that quarter
+     - 0.44%
+   * - weight store's output register, one gate for each SRAM
+     - 512
+     - 4 of 128
+     - that SRAM's read edge at the previous edge
+     - about 11%
+   * - formatter stages (value, magnitude, leading one, normalize)
+     - 1,312
+     - 4 of 162 to 450
+     - the stage's valid
+     - 3.3%
+
+About 15,700 of the lane's 16,717 registers are behind the 91 register gates. The port registers
+(every lane input and output, with ``res_data``, ``res_bag`` and ``res_word``), the reset register,
+the reader, scanner and tracker, the queue's pointers, the projection's control and operand pipeline
+and the formatter's control stay on the free clock. Registers that now load only with their stage
+hold their last value in the cycles in which they used to load a value that nothing read: a
+column's product and sum in a bubble (where the sum used to add a zero), the pool's addend in a
+cycle without a beat, a formatter stage without a word and the weight store's output register
+while its SRAM is idle. The lane's outputs are unchanged wherever they are valid, and
+``res_data``, ``res_bag`` and ``res_word`` may hold an old word while ``res_valid`` is low, which
+the top never reads. ``make lane-lockstep`` runs each lane of the bench beside release 1.1's lane
+and compares their outputs at every edge.
+
+A gated register needs no enable multiplexer, so the lane synthesizes to about 61,800 cells
+against 70,500 in release 1.1. Its outline stays the one frozen at release 1.0's RTL freeze, 189.0
+by 152.28 um, in which the gated lane fills about 60%.
 
 
 Floorplan

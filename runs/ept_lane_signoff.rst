@@ -201,3 +201,96 @@ byte for byte that of release 1.0, gave::
     PASS  mutants      30 of 30, control 19 of 20 (survivor 93, proven equivalent under the
                        specified reset length)
     PASS  record       18 of 18 items passed
+
+Release 1.1: where the lane's power goes
+----------------------------------------
+
+Release 1.1's lane draws 75.07 mW in the workload run by sign-off's power check (routed lane of
+the release run of ``054aa5a``, its own activity of lane 0, typical corner). Its own cells split as
+below, and the split adds up to sign-off's five figures (power, clock, sequential, combinational,
+macro) to the microwatt:
+
+========================================= ========== =========
+Kind                                      Power (mW) Share (%)
+========================================= ========== =========
+weight SRAMs, clock pin in enabled cycles       1.74       2.3
+weight SRAMs, clock pin in idle cycles         14.39      19.2
+weight SRAMs, other Liberty power               0.55       0.7
+weight SRAMs, assumed 2.5 mW a macro           10.00      13.3
+clock tree                                     13.26      17.7
+registers                                      30.49      40.6
+combinational logic                             3.30       4.4
+added cells (path buffers, hold, remapped)      1.34       1.8
+total                                          75.07     100.0
+========================================= ========== =========
+
+========== ========= ===== =========== ========== ===== =====
+Unit (mW)  registers logic added cells clock tree SRAMs total
+========== ========= ===== =========== ========== ===== =====
+ports           0.57  0.01        0.64                   1.22
+queue           5.41  0.01        0.02                   5.44
+scanner         0.08  0.01        0.00                   0.09
+reader          0.48  0.03        0.02                   0.53
+tracker         0.05  0.00                               0.05
+projection      9.08  1.29        0.29                  10.67
+weights         1.03  0.09        0.05             26.68 27.84
+pool           11.09  1.80        0.25                  13.14
+formatter       2.70  0.06        0.02                   2.78
+scan                              0.04                   0.04
+clock tree                                 13.26        13.26
+total          30.49  3.30        1.34     13.26   26.68 75.07
+========== ========= ===== =========== ========== ===== =====
+
+The weight SRAMs are enabled in 10.78% of the cycles, and the macro's Liberty charges 2.69 pJ a
+cycle at its clock pin whether it is enabled or not, so 14.39 mW, a fifth of the lane, is clock
+edges of idle SRAMs. The registers take 30.49 mW although the workload loads most of them
+rarely. ``make lane-loads`` runs the workload with a counter bound into every lane and gives, for
+each register group, the share of cycles in which its load condition holds (for a group without a
+load enable, the share in which any of its bits changes), as the mean of the four lanes over
+66,568 cycles each. The power column is the group's own flops on lane 0:
+
+====================================================== ===== ===================== ======= ==========
+Registers                                              Flops Load condition        Loads   Power (mW)
+====================================================== ===== ===================== ======= ==========
+pool accumulators (8 slices of 672)                    5,376 write select          0.56%        9.32
+                                                             of the slice          a slice
+queue entries, lookup fields                           1,664 a lookup written        1.12%       2.89
+queue entries, staging notice fields and flags         1,408 a notice or a lookup    0.63 to      2.50
+                                                                                   1.73%
+MAC columns, weight, product and sum                   2,880 none (changes)        9.8 to       5.45
+                                                                                   11.9%
+projection result register                             1,344 copy                    0.44%       2.32
+projection row buffer and ring                           512 beat; start or launch 0.63%;       0.93
+                                                                                   10.1%
+weight store's output register                           512 none (changes)         11.91%       1.00
+pool addends and read selects                            720 none (changes)        69.7%;       1.70
+                                                                                   10.4%
+formatter stages before the port registers             1,312 none (changes)          3.25%       2.41
+port registers, reset, reader, scanner, tracker,         983 various                              1.97
+control
+total                                                 16,711                         7.31%      30.49
+====================================================== ===== ===================== ======= ==========
+
+The four lanes agree within 0.25 points but for the pool's two banks, which alternate between
+lanes (0.46 to 0.66% a slice). The addends change in 70% of cycles because they take the store's
+return bus whether or not a beat is for this lane. These loads decide the gates of release 1.2
+(*Kaleidoscope-EPT specification*, section Clock gating in the lane). The power rests on the SRAM's
+typical-only model and on the 2.5 mW a macro, and the activity comes from a run without cell
+delays, so glitch power is left out; the clock tree is not split by unit. The tables are printed by
+these commands, in a clone of ``054aa5a`` with its release build and sign-off's power check run
+again into ``so-lane-power`` (``signoff run signoff/ept_lane.toml --only power --out so-lane-power``,
+which gave the release run's figures byte for byte)::
+
+   lef=$FLOW_HOME/platforms/asap7/lef
+   python3 scripts/repair_classes.py --synth build/ept_lane/synth.v --def build/ept_lane/final.def \
+     --lef $lef/asap7_tech_1x_201209.lef --lef $lef/asap7sc7p5t_28_L_1x_220121a.lef \
+     --lef $lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+     --lef $lef/fakeram_256x128.lef --stage placement=build/ept_lane/6_placed.def \
+     --stage "clock tree=build/ept_lane/7_clock.def" --stage "repair after the tree=build/ept_lane/8_repair.def" \
+     --stage "repair at global route=build/ept_lane/9_global.def" --stage "detailed route=build/ept_lane/10_routed.def" \
+     --stage "repair on extracted wires=build/ept_lane/11_route_repair.def" --stage ECO=build/ept_lane/13_eco.def \
+     --cells-out build/ept_lane/cells.tsv
+   python3 scripts/power_split.py --instances so-lane-power/power/instances.tsv --report so-lane-power/report.json \
+     --limits signoff/ept_lane.limits.toml --cells build/ept_lane/cells.tsv \
+     --activity so-lane-power/activity/activity.tcl --sram-liberty $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+   make lane-loads LOADS_POWER=so-lane-power/power/instances.tsv
