@@ -28,6 +28,26 @@ UNITS = [
 UNIT_ORDER = ["ports", "queue", "scanner", "reader", "tracker", "projection", "weights", "pool", "formatter"]
 
 
+# a counter's clock and the count of each of its members, on a line after its counts
+def read_members(path, number, line, groups):
+    words = line.split("\t")[1:]
+    if len(words) != 3:
+        fail(f"{path}:{number}: line not understood: {line}")
+    lane, separator, group = words[0].partition(".u_loads.")
+    record = groups.get(lane, {}).get(group)
+    if not separator or record is None or "clock" in record:
+        fail(f"{path}:{number}: members of no counted group: {words[0]}")
+    try:
+        counts = [int(count) for count in words[2].split()]
+    except ValueError:
+        fail(f"{path}:{number}: counts not understood: {line}")
+    if len(counts) != record["members"] or sum(counts) != record["member_loads"]:
+        fail(f"{path}:{number}: {len(counts)} members counting {sum(counts)} loads, against {record['members']}"
+             f" and {record['member_loads']} on the group's line")
+    record["clock"] = words[1]
+    record["counts"] = counts
+
+
 def read_log(path):
     groups = collections.defaultdict(dict)
     order = []
@@ -37,6 +57,9 @@ def read_log(path):
             fail(f"{path}:{number}: the workload run failed: {line.strip()}")
         if line.strip() == "BENCH PASS":
             passed = True
+        if line.startswith("MEMBERS"):
+            read_members(path, number, line, groups)
+            continue
         if not line.startswith("LOADS"):
             continue
         words = line.split("\t")[1:]
@@ -60,6 +83,10 @@ def read_log(path):
         fail(f"{path}: no BENCH PASS")
     if not groups:
         fail(f"{path}: no LOADS line")
+    # release 1.1's counters print no member lines; where one counter does, all must
+    with_members = {"clock" in record for lane in groups.values() for record in lane.values()}
+    if len(with_members) != 1:
+        fail(f"{path}: some groups have no MEMBERS line")
     return groups, order
 
 
@@ -80,6 +107,10 @@ def unit_of(name):
         if re.search(pattern, name.split(",")[0]):
             return unit
     fail(f"no unit for the group {name}")
+
+
+def strip_indices(name):
+    return re.sub(r"\[\d+\]", "", name)
 
 
 def main():
@@ -106,10 +137,18 @@ def main():
 
     first = {group: groups[lanes[0]][group] for group in order}
     srams = [group for group in order if first[group]["name"].endswith(".u_macro")]
-    registers = [group for group in order if group not in srams]
+    gates = [group for group in order if first[group]["name"].endswith(".u_cell")]
+    registers = [group for group in order if group not in srams and group not in gates]
 
-    # each flip-flop must fall in exactly one group
-    patterns = {group: name_patterns(first[group]["name"]) for group in registers}
+    # a gated group names its gates, which a gate counter must count, one member a gate
+    gate_names = {strip_indices(first[group]["name"]): group for group in gates}
+    for group in registers:
+        clock = first[group].get("clock", "clk")
+        if clock != "clk" and strip_indices(clock) + ".u_cell" not in gate_names:
+            fail(f"{first[group]['name']} is behind {clock}, which no gate counter counts")
+
+    # each flip-flop must fall in exactly one group, and each clock gate in exactly one gate counter
+    patterns = {group: name_patterns(first[group]["name"]) for group in registers + gates}
 
     def place(instances, source):
         found = collections.defaultdict(list)
@@ -118,7 +157,8 @@ def main():
             if not REGISTER_MASTER.match(master):
                 continue
             key = instance.split("$")[0]
-            owners = [group for group in registers if patterns[group].match(key)]
+            candidates = gates if master.startswith("ICG") else registers
+            owners = [group for group in candidates if patterns[group].match(key)]
             if len(owners) > 1:
                 fail(f"{instance} falls in {len(owners)} groups: {', '.join(first[group]['name'] for group in owners)}")
             if not owners:
@@ -126,10 +166,14 @@ def main():
                 continue
             found[owners[0]].append(instance)
         if unplaced:
-            fail(f"{len(unplaced)} flip-flops of {source} are in no group, such as {unplaced[:5]}")
-        empty = [first[group]["name"] for group in registers if not found[group]]
+            fail(f"{len(unplaced)} flip-flops and clock gates of {source} are in no group, such as {unplaced[:5]}")
+        empty = [first[group]["name"] for group in registers + gates if not found[group]]
         if empty:
-            fail(f"groups without a flip-flop in {source}: {empty}")
+            fail(f"groups without a flip-flop or gate in {source}: {empty}")
+        miscounted = [f"{first[group]['name']} ({len(found[group])} cells, {first[group]['members']} counted)"
+                      for group in gates if len(found[group]) != first[group]["members"]]
+        if miscounted:
+            fail(f"gate counters that do not count every gate of {source}: {miscounted}")
         return found
 
     for path in [args.netlist, args.instances]:
@@ -142,22 +186,43 @@ def main():
         except ParseError as error:
             fail(str(error))
         flops.update({group: len(names) for group, names in place(synthesized, args.netlist).items()})
+        # a gated group has one member for each gate that its clock names
+        for group in registers:
+            clock = first[group].get("clock", "clk")
+            if clock == "clk":
+                continue
+            pattern = name_patterns(clock + ".u_cell")
+            behind = [name for name, master in synthesized.items() if master.startswith("ICG") and pattern.match(name)]
+            if len(behind) != first[group]["members"]:
+                fail(f"{first[group]['name']}: {len(behind)} gates in {args.netlist} match {clock},"
+                     f" against {first[group]['members']} counted")
 
-    # the flip-flops' own power in sign-off's run, whose activity is one lane's
+    # the flip-flops' and gates' own power in sign-off's run, whose activity is one lane's
     milliwatts = collections.Counter()
     if args.instances:
         powers = read_instances(args.instances)
         placed = place({name: row[0] for name, row in powers.items()}, args.instances)
         for group, names in placed.items():
             milliwatts[group] = sum(powers[name][4] for name in names) * 1e3
-        if args.netlist and any(len(placed[group]) != flops[group] for group in registers):
-            fail(f"{args.netlist} and {args.instances} hold different flip-flops")
+        if args.netlist and any(len(placed[group]) != flops[group] for group in registers + gates):
+            fail(f"{args.netlist} and {args.instances} hold different flip-flops or gates")
 
     def share(group, key):
         return 100 * sum(groups[lane][group][key] for lane in lanes) / (cycles * len(lanes))
 
+    # a gated group's flip-flops take an edge in the cycles in which their gate is open, and its
+    # gates each drive as many of them
+    gated = bool(gates)
+
+    def clocked(group):
+        record = first[group]
+        if record.get("clock", "clk") == "clk":
+            return 100.0
+        return share(group, "member_loads") / record["members"]
+
     rows = []
     weighted = 0.0
+    weighted_clock = 0.0
     weights = flops if args.netlist else {group: first[group]["bits"] for group in registers}
     ordered = sorted(registers, key=lambda group: UNIT_ORDER.index(unit_of(first[group]["name"])))
     for group in ordered:
@@ -172,20 +237,52 @@ def main():
                      f"{record['bits']:,}", record["rule"] if enabled else "any bit changes", f"{load:.2f}",
                      f"{min(by_lane):.2f} to {max(by_lane):.2f}", f"{member:.2f}" if member is not None else "",
                      f"{share(group, 'changes'):.2f}" if enabled else ""]
+                    + ([f"{clocked(group):.2f}"] if gated else [])
                     + ([f"{milliwatts[group]:.3f}"] if args.instances else []))
         weighted += weights[group] * load
+        weighted_clock += weights[group] * clocked(group)
     total_bits = sum(first[group]["bits"] for group in registers)
     rule = "weighted by flip-flops" if args.netlist else "weighted by bits"
-    rows.append(["total", "", f"{sum(flops.values()):,}" if args.netlist else "", f"{total_bits:,}", rule,
-                 f"{weighted / sum(weights.values()):.2f}", "", "", ""]
-                + ([f"{sum(milliwatts.values()):.3f}"] if args.instances else []))
+    rows.append(["total", "", f"{sum(flops[group] for group in registers):,}" if args.netlist else "", f"{total_bits:,}",
+                 rule, f"{weighted / sum(weights[group] for group in registers):.2f}", "", "", ""]
+                + ([f"{weighted_clock / sum(weights[group] for group in registers):.2f}"] if gated else [])
+                + ([f"{sum(milliwatts[group] for group in registers):.3f}"] if args.instances else []))
     table(f"Load shares of the lane's register groups, mean of {len(lanes)} lanes over {cycles:,} cycles each",
           ["Unit", "Registers", "Flip-flops", "RTL bits", "Load condition", "Load (%)", "Lanes (%)", "Member (%)",
-           "Changes (%)"] + (["Power (mW)"] if args.instances else []), rows)
+           "Changes (%)"] + (["Clocked (%)"] if gated else []) + (["Power (mW)"] if args.instances else []), rows)
     if not args.netlist:
         print("flip-flops not counted: no netlist given")
+    if gated:
+        print("a gated group's load is the share of cycles in which any of its gates is open, its member share that"
+              " of each gate, and its clocked share that of its flip-flops' clock edges (100 on the free clock)")
     if args.instances:
         print(f"power of each group's flip-flops from {args.instances}, whose activity is that of one lane")
+    if gated:
+        print()
+
+    # the share of cycles in which each gate is open
+    if gated:
+        rows = []
+        for group in gates:
+            record = first[group]
+            members = record["members"]
+            each = [100 * sum(groups[lane][group]["counts"][member] for lane in lanes) / (cycles * len(lanes))
+                    for member in range(members)]
+            by_lane = [100 * groups[lane][group]["member_loads"] / (cycles * members) for lane in lanes]
+            rows.append([unit_of(record["name"]), record["name"], f"{members}", record["rule"],
+                         f"{share(group, 'member_loads') / members:.2f}", f"{min(each):.2f} to {max(each):.2f}",
+                         f"{min(by_lane):.2f} to {max(by_lane):.2f}", f"{share(group, 'loaded'):.2f}"]
+                        + ([f"{milliwatts[group]:.3f}"] if args.instances else []))
+        rows.append(["total", "", f"{sum(first[group]['members'] for group in gates)}", "", "", "", "", ""]
+                    + ([f"{sum(milliwatts[group] for group in gates):.3f}"] if args.instances else []))
+        table(f"Open shares of the lane's clock gates, mean of {len(lanes)} lanes over {cycles:,} cycles each",
+              ["Unit", "Gates", "Count", "Enable", "Open (%)", "Gates (%)", "Lanes (%)", "Any (%)"]
+              + (["Power (mW)"] if args.instances else []), rows)
+        print("open: the enable or the test enable is high at the edge; open (%) is the mean of the gates, gates (%)"
+              " the range of the gates' own shares and any (%) the share in which any of them is open")
+        if args.instances:
+            print(f"power of the gate cells themselves from {args.instances}, without the clock tree behind them")
+        print()
 
     for group in srams:
         record = first[group]

@@ -147,7 +147,7 @@ LEVELS = {
         "units": ["front end", "memory interface", "stager", "request stations", "bank groups", "return stations",
                   "result buffers", "scheduler", "reorder SRAMs", "output queue", "stations", "port buffer",
                   "register block", "resets", "lanes' ports", "scan", "top ports", "clock tree", "tie cells", "lanes"],
-        "columns": ["registers", "logic", "added cells", "clock tree", "SRAMs", "lanes"],
+        "columns": ["registers", "logic", "added cells", "clock gates", "clock tree", "SRAMs", "lanes"],
         "valid": "bag_valid",
     },
     "ept_lane": {
@@ -162,13 +162,14 @@ LEVELS = {
                   "added, remapped logic"],
         "units": ["ports", "queue", "scanner", "reader", "tracker", "projection", "weights", "pool", "formatter", "scan",
                   "pins", "clock tree", "tie cells"],
-        "columns": ["registers", "logic", "added cells", "clock tree", "SRAMs"],
+        "columns": ["registers", "logic", "added cells", "clock gates", "clock tree", "SRAMs"],
         "valid": "res_valid",
     },
 }
 
-# kinds that only some layouts hold, printed where present
+# kinds and columns that only some layouts hold, printed where present
 OPTIONAL_KINDS = {"clock gates"}
+OPTIONAL_COLUMNS = {"clock gates"}
 
 
 def main():
@@ -228,26 +229,39 @@ def main():
     if unpowered != 0:
         fail(f"fill and tap cells draw {unpowered} W")
 
-    # SRAM clock edges: the Liberty charges the clock pin on every edge, enabled or not
+    # the clock port's activity gives the cycles; its transitions are two a cycle
+    if "clk" not in activity:
+        fail(f"{args.activity}: no activity for the clk port")
+    frequency = activity["clk"][0] / 2
+    if frequency <= 0:
+        fail(f"{args.activity}: the clk port does not toggle")
+    cycle_energy = edges["rise_power"] + edges["fall_power"]
+
+    # SRAM clock edges: the Liberty charges the clock pin on every edge it gets, enabled or not. The
+    # enabled cycles take one cycle's energy each, and whatever the pin gets beyond them is idle
+    # clocking, which a gate in front of the macro removes.
     def sram_parts(name):
         master, internal, switching, leakage, power = instances[name]
         clock = activity.get(name + ".clk")
         enable = activity.get(name + ".ce_in")
         if clock is None or enable is None:
             fail(f"no activity for {name} clk or ce_in")
-        edges_per_second = clock[0]
-        clock_pin = (edges["rise_power"] + edges["fall_power"]) / 2 * edges_per_second * 1e3
+        pin_cycles = clock[0] / 2
+        clock_pin = cycle_energy * pin_cycles * 1e3
         duty = enable[1]
+        enabled = cycle_energy * frequency * duty * 1e3
+        idle = max(0.0, clock_pin - enabled)
         return {
             "duty": duty,
+            "pin cycles": pin_cycles / frequency,
             "clock pin": clock_pin,
-            "clock pin, enabled cycles": clock_pin * duty,
-            "clock pin, idle cycles": clock_pin * (1 - duty),
-            "other internal and switching": (internal + switching) * 1e3 - clock_pin,
+            "clock pin, enabled cycles": enabled,
+            "clock pin, idle cycles": idle,
+            "other internal and switching": (internal + switching) * 1e3 - enabled - idle,
             "leakage": leakage * 1e3,
             "assumed per macro": macro_mw.get(master, 0.0),
             "Liberty": power * 1e3,
-            "other Liberty power": power * 1e3 - clock_pin,
+            "other Liberty power": power * 1e3 - enabled - idle,
         }
 
     # kind of every instance
@@ -280,7 +294,7 @@ def main():
             column = "clock tree"
         elif cell["group"] == "register" and master.startswith("ICG"):
             kind = "clock gates"
-            column = "clock tree"
+            column = "clock gates"
         elif cell["group"] == "register":
             kind = "registers"
             column = "registers"
@@ -330,7 +344,8 @@ def main():
     units = level["units"]
     if set(by_unit) - set(units):
         fail(f"units without a row: {sorted(set(by_unit) - set(units))}")
-    columns = level["columns"]
+    columns = [column for column in level["columns"]
+               if column not in OPTIONAL_COLUMNS or any(by_unit[unit][column] for unit in by_unit)]
     rows = []
     for unit in units:
         if unit not in by_unit:
@@ -347,26 +362,34 @@ def main():
     for name in sorted(srams):
         totals = summary[level["sram_group"](cells[name])]
         totals["macros"] += 1
-        for key in ["duty", "clock pin", "clock pin, enabled cycles", "clock pin, idle cycles",
+        for key in ["duty", "pin cycles", "clock pin", "clock pin, enabled cycles", "clock pin, idle cycles",
                     "other internal and switching", "leakage", "assumed per macro", "Liberty"]:
             totals[key] += srams[name][key]
     keys = ["clock pin, enabled cycles", "clock pin, idle cycles", "other internal and switching", "leakage",
             "assumed per macro"]
     rows = []
     for group, totals in summary.items():
-        rows.append([group, str(totals["macros"]), f"{100 * totals['duty'] / totals['macros']:.2f}"]
+        rows.append([group, str(totals["macros"]), f"{100 * totals['duty'] / totals['macros']:.2f}",
+                     f"{100 * totals['pin cycles'] / totals['macros']:.2f}"]
                     + [f"{totals[key]:.2f}" for key in keys]
                     + [f"{totals['Liberty'] + totals['assumed per macro']:.2f}"])
     table(f"SRAMs of {level['name']}: clock-pin power in enabled and idle cycles (mW)",
-          ["SRAMs", "Macros", "Enabled (%)", *keys, "Total"], rows)
-    energy = (edges["rise_power"] + edges["fall_power"]) * 1e12
-    print(f"clock pin energy per cycle: {energy:.3f} pJ (rise and fall)")
+          ["SRAMs", "Macros", "Enabled (%)", "Pin edges (%)", *keys, "Total"], rows)
+    print(f"clock pin energy per cycle: {cycle_energy * 1e12:.3f} pJ (rise and fall)")
+    print(f"enabled cycles: energy per cycle x {frequency / 1e6:.1f} MHz (clk port) x the enable's duty; idle cycles: the"
+          f" pin's clock power at its own edge rate less that, never below zero; pin edges: the pin's clock cycles"
+          f" against clk's")
+    for name in sorted(srams):
+        short = srams[name]["clock pin, enabled cycles"] - srams[name]["clock pin"]
+        if short > 0.005:
+            print(f"{name}: the clock pin gets {short:.2f} mW less than its enabled cycles take, so its idle cycles"
+                  f" count as zero and its other power as {srams[name]['other Liberty power']:.2f} mW")
     idle = sum(totals["clock pin, idle cycles"] for totals in summary.values())
     whole = sum(totals["Liberty"] + totals["assumed per macro"] for totals in summary.values())
     print(f"clock pin in idle cycles: {idle:.2f} mW of {level['name']} SRAMs' {whole:.2f} mW")
     valid = level["valid"]
-    print(f"clk runs at {activity['clk'][0] / 2e6:.1f} MHz in the workload; {valid} is high {100 * activity[valid][1]:.2f} % of the time"
-          if "clk" in activity and valid in activity else f"no activity for the clk port or {valid}")
+    print(f"clk runs at {frequency / 1e6:.1f} MHz in the workload; {valid} is high {100 * activity[valid][1]:.2f} % of the time"
+          if valid in activity else f"clk runs at {frequency / 1e6:.1f} MHz in the workload; no activity for {valid}")
 
 
 if __name__ == "__main__":

@@ -294,17 +294,19 @@ TILE_UNITS = ["front end", "memory interface", "stager", "request stations", "ba
               "result buffers", "scheduler", "reorder SRAMs", "output queue", "stations", "port buffer",
               "register block", "resets", "lanes' ports", "scan", "top ports", "clock tree", "tie cells", "unknown"]
 
-# the hardened lane
+# the hardened lane, release 1.1's names and the gated lane's, in which a register gate goes with
+# the registers behind it
 LANE_LABELS = [
+    (r"^u_projection\.u_weights\.g_sram\[\d+\]\.(row_word\[|u_row_gate\.)", "weight row"),
     (r"^u_projection\.u_weights\.g_sram\[", "weight SRAMs"),
     (r"^u_projection\.u_weights\.weight_row\[", "weight row"),
     (r"^u_projection\.u_weights\.", "weight control"),
-    (r"^u_projection\.g_column\[", "MAC columns"),
-    (r"^u_projection\.result\[", "projection result"),
-    (r"^u_projection\.(row_data|ring)\[", "row buffer"),
+    (r"^u_projection\.(g_column|g_stage_gate)\[", "MAC columns"),
+    (r"^u_projection\.(result|g_result)\[", "projection result"),
+    (r"^u_projection\.((row_data|ring|g_beat)\[|u_ring_gate\.)", "row buffer"),
     (r"^u_projection\.(x_read|x_sram|x_weight|x_digits|column_first)\[", "operand pipeline"),
     (r"^u_projection\.", "projection control"),
-    (r"^u_pool\.acc\[", "accumulators"),
+    (r"^u_pool\.(acc|g_bank)\[", "accumulators"),
     (r"^u_pool\.", "pool adder"),
     (r"^u_formatter\.", "formatter"),
     (r"^u_queue\.", "queue"),

@@ -5,11 +5,214 @@ module ept_lane_loads #(
   input logic reset
 );
 
-  localparam int GROUPS = COLUMNS / 16;
-
   logic count;
 
   assign count = reset === 1'b0;
+
+  // register gates: open in a cycle whose edge passes the clock, by enable or test enable
+  logic [15:0]          queue_gate;
+  logic [1:0]           beat_gate;
+  logic                 ring_gate;
+  logic [7:0]           weight_gate;
+  logic [7:0]           product_gate;
+  logic [7:0]           sum_gate;
+  logic [3:0]           result_gate;
+  logic [3:0]           row_gate;
+  logic [3:0]           sram_gate;
+  logic [3:0]           addend_gate;
+  logic [1:0][3:0][3:0] accumulator_gate;
+  logic [3:0]           stage_gate;
+
+  for (genvar g = 0; g < 16; g++) begin : g_queue_gate
+    assign queue_gate[g] = u_queue.g_group[g].u_gate.u_cell.ENA || u_queue.g_group[g].u_gate.u_cell.SE;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_beat_gate
+    assign beat_gate[i] = u_projection.g_beat[i].u_gate.u_cell.ENA || u_projection.g_beat[i].u_gate.u_cell.SE;
+  end
+
+  assign ring_gate = u_projection.u_ring_gate.u_cell.ENA || u_projection.u_ring_gate.u_cell.SE;
+
+  for (genvar g = 0; g < 8; g++) begin : g_stage
+    assign weight_gate[g] = u_projection.g_stage_gate[g].u_weight_gate.u_cell.ENA ||
+                            u_projection.g_stage_gate[g].u_weight_gate.u_cell.SE;
+    assign product_gate[g] = u_projection.g_stage_gate[g].u_product_gate.u_cell.ENA ||
+                             u_projection.g_stage_gate[g].u_product_gate.u_cell.SE;
+    assign sum_gate[g] = u_projection.g_stage_gate[g].u_sum_gate.u_cell.ENA ||
+                         u_projection.g_stage_gate[g].u_sum_gate.u_cell.SE;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_result_gate
+    assign result_gate[s] = u_projection.g_result[s].u_gate.u_cell.ENA || u_projection.g_result[s].u_gate.u_cell.SE;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_sram_gate
+    assign row_gate[k] = u_projection.u_weights.g_sram[k].u_row_gate.u_cell.ENA ||
+                         u_projection.u_weights.g_sram[k].u_row_gate.u_cell.SE;
+    assign sram_gate[k] = u_projection.u_weights.g_sram[k].u_sram.u_gate.u_cell.ENA ||
+                          u_projection.u_weights.g_sram[k].u_sram.u_gate.u_cell.SE;
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_addend_gate
+    assign addend_gate[q] = u_pool.g_beat_gate[q].u_gate.u_cell.ENA || u_pool.g_beat_gate[q].u_gate.u_cell.SE;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_accumulator_bank
+    for (genvar s = 0; s < 4; s++) begin : g_accumulator_slice
+      for (genvar q = 0; q < 4; q++) begin : g_accumulator_gate
+        assign accumulator_gate[b][s][q] = u_pool.g_bank[b].g_slice[s].g_quarter[q].u_gate.u_cell.ENA ||
+                                           u_pool.g_bank[b].g_slice[s].g_quarter[q].u_gate.u_cell.SE;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_formatter_gate
+    assign stage_gate[k] = u_formatter.g_stage_gate[k].u_gate.u_cell.ENA || u_formatter.g_stage_gate[k].u_gate.u_cell.SE;
+  end
+
+  ept_lane_load_group #(
+    .NAME    ("u_queue.g_group.u_gate.u_cell"),
+    .RULE    ("a lookup or a notice into one of its four entries"),
+    .MEMBERS (16),
+    .BITS    (16)
+  ) u_queue_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (queue_gate),
+    .value (queue_gate)
+  );
+
+  ept_lane_load_group #(
+    .NAME    ("u_projection.g_beat.u_gate.u_cell"),
+    .RULE    ("beat_valid at its beat_index"),
+    .MEMBERS (2),
+    .BITS    (2)
+  ) u_beat_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (beat_gate),
+    .value (beat_gate)
+  );
+
+  ept_lane_load_group #(
+    .NAME    ("u_projection.u_ring_gate.u_cell"),
+    .RULE    ("start or launch"),
+    .MEMBERS (1),
+    .BITS    (1)
+  ) u_ring_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (ring_gate),
+    .value (ring_gate)
+  );
+
+  ept_lane_load_group #(
+    .NAME    ("u_projection.g_stage_gate.u_weight_gate.u_cell"),
+    .RULE    ("stage_valid[2], for each eighth of the columns"),
+    .MEMBERS (8),
+    .BITS    (8)
+  ) u_weight_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (weight_gate),
+    .value (weight_gate)
+  );
+
+  ept_lane_load_group #(
+    .NAME    ("u_projection.g_stage_gate.u_product_gate.u_cell"),
+    .RULE    ("stage_valid[3], for each eighth of the columns"),
+    .MEMBERS (8),
+    .BITS    (8)
+  ) u_product_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (product_gate),
+    .value (product_gate)
+  );
+
+  ept_lane_load_group #(
+    .NAME    ("u_projection.g_stage_gate.u_sum_gate.u_cell"),
+    .RULE    ("stage_valid[4], for each eighth of the columns"),
+    .MEMBERS (8),
+    .BITS    (8)
+  ) u_sum_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (sum_gate),
+    .value (sum_gate)
+  );
+
+  ept_lane_load_group #(
+    .NAME    ("u_projection.g_result.u_gate.u_cell"),
+    .RULE    ("copy into its quarter"),
+    .MEMBERS (4),
+    .BITS    (4)
+  ) u_result_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (result_gate),
+    .value (result_gate)
+  );
+
+  ept_lane_load_group #(
+    .NAME    ("u_projection.u_weights.g_sram.u_row_gate.u_cell"),
+    .RULE    ("read_edge of its SRAM"),
+    .MEMBERS (4),
+    .BITS    (4)
+  ) u_row_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (row_gate),
+    .value (row_gate)
+  );
+
+  ept_lane_load_group #(
+    .NAME    ("u_projection.u_weights.g_sram.u_sram.u_gate.u_cell"),
+    .RULE    ("enable of its SRAM"),
+    .MEMBERS (4),
+    .BITS    (4)
+  ) u_sram_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (sram_gate),
+    .value (sram_gate)
+  );
+
+  ept_lane_load_group #(
+    .NAME    ("u_pool.g_beat_gate.u_gate.u_cell"),
+    .RULE    ("pool_valid, for each quarter of the elements"),
+    .MEMBERS (4),
+    .BITS    (4)
+  ) u_addend_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (addend_gate),
+    .value (addend_gate)
+  );
+
+  ept_lane_load_group #(
+    .NAME    ("u_pool.g_bank.g_slice.g_quarter.u_gate.u_cell"),
+    .RULE    ("add_write[q] of its bank and slice"),
+    .MEMBERS (32),
+    .BITS    (32)
+  ) u_accumulator_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (accumulator_gate),
+    .value (accumulator_gate)
+  );
+
+  ept_lane_load_group #(
+    .NAME    ("u_formatter.g_stage_gate.u_gate.u_cell"),
+    .RULE    ("active, read_q, magnitude_q and lead_q, one a stage"),
+    .MEMBERS (4),
+    .BITS    (4)
+  ) u_stage_gate (
+    .clk   (clk),
+    .count (count),
+    .loads (stage_gate),
+    .value (stage_gate)
+  );
 
   // port registers
   ept_lane_load_group #(
@@ -91,57 +294,44 @@ module ept_lane_loads #(
   );
 
   // queue
-  logic [63:0] entry_write;
-  logic [63:0] entry_notice;
-  logic [63:0] entry_staged;
-  logic [63:0][1:0] entry_notice_beat;
-
-  always_comb begin
-    for (int e = 0; e < 64; e++) begin
-      entry_write[e] = u_queue.write_valid && u_queue.write_index == 6'(e);
-      entry_notice[e] = u_queue.notice_valid && u_queue.notice_entry == 6'(e);
-      entry_staged[e] = entry_write[e] || entry_notice[e];
-      for (int k = 0; k < 2; k++) begin
-        entry_notice_beat[e][k] = entry_notice[e] && u_queue.notice_beat == 1'(k);
-      end
-    end
-  end
-
   ept_lane_load_group #(
-    .NAME    ("u_queue.entry_kind, entry_row, entry_scale, entry_bag, entry_last, entry_sequence"),
-    .RULE    ("write_valid, at write_index"),
-    .MEMBERS (64),
+    .NAME    ("u_queue.g_group.g_entry.kind, row, scale, bag, last, sequence_number"),
+    .RULE    ("its gate: a lookup or a notice into one of four entries"),
+    .CLOCK   ("u_queue.g_group.u_gate"),
+    .MEMBERS (16),
     .BITS    ($bits(u_queue.entry_kind) + $bits(u_queue.entry_row) + $bits(u_queue.entry_scale) +
               $bits(u_queue.entry_bag) + $bits(u_queue.entry_last) + $bits(u_queue.entry_sequence))
   ) u_queue_lookup (
     .clk   (clk),
     .count (count),
-    .loads (entry_write),
+    .loads (queue_gate),
     .value ({{>>{u_queue.entry_kind}}, {>>{u_queue.entry_row}}, {>>{u_queue.entry_scale}}, {>>{u_queue.entry_bag}},
              {>>{u_queue.entry_last}}, {>>{u_queue.entry_sequence}}})
   );
 
   ept_lane_load_group #(
-    .NAME    ("u_queue.entry_staged"),
-    .RULE    ("write_valid at write_index, or notice_valid at notice_entry"),
-    .MEMBERS (64),
+    .NAME    ("u_queue.g_group.g_entry.staged"),
+    .RULE    ("its gate: a lookup or a notice into one of four entries"),
+    .CLOCK   ("u_queue.g_group.u_gate"),
+    .MEMBERS (16),
     .BITS    ($bits(u_queue.entry_staged))
   ) u_queue_staged (
     .clk   (clk),
     .count (count),
-    .loads (entry_staged),
+    .loads (queue_gate),
     .value ({>>{u_queue.entry_staged}})
   );
 
   ept_lane_load_group #(
-    .NAME    ("u_queue.entry_bank, entry_address"),
-    .RULE    ("notice_valid, at notice_entry and notice_beat"),
-    .MEMBERS (128),
+    .NAME    ("u_queue.g_group.g_entry.bank, address"),
+    .RULE    ("its gate: a lookup or a notice into one of four entries"),
+    .CLOCK   ("u_queue.g_group.u_gate"),
+    .MEMBERS (16),
     .BITS    ($bits(u_queue.entry_bank) + $bits(u_queue.entry_address))
   ) u_queue_notice (
     .clk   (clk),
     .count (count),
-    .loads (entry_notice_beat),
+    .loads (queue_gate),
     .value ({{>>{u_queue.entry_bank}}, {>>{u_queue.entry_address}}})
   );
 
@@ -277,27 +467,16 @@ module ept_lane_loads #(
   );
 
   // projection
-  logic [1:0] row_beat;
-  logic [3:0] result_copy;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      row_beat[k] = u_projection.beat_valid && u_projection.beat_index == 1'(k);
-    end
-    for (int s = 0; s < 4; s++) begin
-      result_copy[s] = u_projection.copy && u_projection.stage_pass[5] == 2'(s / GROUPS);
-    end
-  end
-
   ept_lane_load_group #(
-    .NAME    ("u_projection.row_data"),
-    .RULE    ("beat_valid, per beat_index"),
+    .NAME    ("u_projection.g_beat.beat_word"),
+    .RULE    ("its gate: beat_valid at its beat_index"),
+    .CLOCK   ("u_projection.g_beat.u_gate"),
     .MEMBERS (2),
     .BITS    ($bits(u_projection.row_data))
   ) u_projection_row_data (
     .clk   (clk),
     .count (count),
-    .loads (row_beat),
+    .loads (beat_gate),
     .value (u_projection.row_data)
   );
 
@@ -313,13 +492,14 @@ module ept_lane_loads #(
   );
 
   ept_lane_load_group #(
-    .NAME ("u_projection.ring"),
-    .RULE ("start or launch"),
-    .BITS ($bits(u_projection.ring))
+    .NAME  ("u_projection.ring"),
+    .RULE  ("its gate: start or launch"),
+    .CLOCK ("u_projection.u_ring_gate"),
+    .BITS  ($bits(u_projection.ring))
   ) u_projection_ring (
     .clk   (clk),
     .count (count),
-    .loads (u_projection.start || u_projection.launch),
+    .loads (ring_gate),
     .value (u_projection.ring)
   );
 
@@ -357,44 +537,54 @@ module ept_lane_loads #(
   end
 
   ept_lane_load_group #(
-    .NAME ("u_projection.g_column.u_column.weight"),
-    .BITS ($bits(column_weight))
+    .NAME    ("u_projection.g_column.u_column.weight"),
+    .RULE    ("its gate: stage_valid[2]"),
+    .CLOCK   ("u_projection.g_stage_gate.u_weight_gate"),
+    .MEMBERS (8),
+    .BITS    ($bits(column_weight))
   ) u_column_weight (
     .clk   (clk),
     .count (count),
-    .loads (1'b0),
+    .loads (weight_gate),
     .value (column_weight)
   );
 
   ept_lane_load_group #(
-    .NAME ("u_projection.g_column.u_column.product"),
-    .BITS ($bits(column_product))
+    .NAME    ("u_projection.g_column.u_column.product"),
+    .RULE    ("its gate: stage_valid[3]"),
+    .CLOCK   ("u_projection.g_stage_gate.u_product_gate"),
+    .MEMBERS (8),
+    .BITS    ($bits(column_product))
   ) u_column_product (
     .clk   (clk),
     .count (count),
-    .loads (1'b0),
+    .loads (product_gate),
     .value (column_product)
   );
 
   ept_lane_load_group #(
-    .NAME ("u_projection.g_column.u_column.sum"),
-    .BITS ($bits(column_sum))
+    .NAME    ("u_projection.g_column.u_column.sum"),
+    .RULE    ("its gate: stage_valid[4]"),
+    .CLOCK   ("u_projection.g_stage_gate.u_sum_gate"),
+    .MEMBERS (8),
+    .BITS    ($bits(column_sum))
   ) u_column_sum (
     .clk   (clk),
     .count (count),
-    .loads (1'b0),
+    .loads (sum_gate),
     .value (column_sum)
   );
 
   ept_lane_load_group #(
-    .NAME    ("u_projection.result"),
-    .RULE    ("copy, per quarter of the pass"),
+    .NAME    ("u_projection.g_result.result_sums"),
+    .RULE    ("its gate: copy into its quarter"),
+    .CLOCK   ("u_projection.g_result.u_gate"),
     .MEMBERS (4),
     .BITS    ($bits(u_projection.result))
   ) u_projection_result (
     .clk   (clk),
     .count (count),
-    .loads (result_copy),
+    .loads (result_gate),
     .value (u_projection.result)
   );
 
@@ -430,12 +620,15 @@ module ept_lane_loads #(
 
   // weights
   ept_lane_load_group #(
-    .NAME ("u_projection.u_weights.weight_row"),
-    .BITS ($bits(u_projection.u_weights.weight_row))
+    .NAME    ("u_projection.u_weights.g_sram.row_word"),
+    .RULE    ("its gate: read_edge of its SRAM"),
+    .CLOCK   ("u_projection.u_weights.g_sram.u_row_gate"),
+    .MEMBERS (4),
+    .BITS    ($bits(u_projection.u_weights.weight_row))
   ) u_weights_row (
     .clk   (clk),
     .count (count),
-    .loads (1'b0),
+    .loads (row_gate),
     .value (u_projection.u_weights.weight_row)
   );
 
@@ -451,19 +644,20 @@ module ept_lane_loads #(
   );
 
   ept_lane_load_group #(
-    .NAME ("u_projection.u_weights.enable, write, step"),
+    .NAME ("u_projection.u_weights.enable, write, step, read_edge"),
     .BITS ($bits(u_projection.u_weights.enable) + $bits(u_projection.u_weights.write) +
-           $bits(u_projection.u_weights.step))
+           $bits(u_projection.u_weights.step) + $bits(u_projection.u_weights.read_edge))
   ) u_weights_control (
     .clk   (clk),
     .count (count),
     .loads (1'b0),
-    .value ({u_projection.u_weights.enable, u_projection.u_weights.write, u_projection.u_weights.step})
+    .value ({u_projection.u_weights.enable, u_projection.u_weights.write, u_projection.u_weights.step,
+             u_projection.u_weights.read_edge})
   );
 
   // the SRAMs' own enable, for the share of cycles in which they are read or written
   ept_lane_load_group #(
-    .NAME    ("u_projection.u_weights.g_sram.u_sram.u_macro"),
+    .NAME    ("u_projection.u_weights.g_sram.u_sram.u_sram.u_macro"),
     .RULE    ("ce_in, per SRAM"),
     .MEMBERS (4),
     .BITS    ($bits(u_projection.u_weights.enable))
@@ -478,36 +672,43 @@ module ept_lane_loads #(
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar s = 0; s < 4; s++) begin : g_slice
       ept_lane_load_group #(
-        .NAME ($sformatf("u_pool.acc[%0d][%0d]", b, s)),
-        .RULE ($sformatf("add_write[%0d], any of its four copies", 4 * b + s)),
-        .BITS ($bits(u_pool.acc[b][s]))
+        .NAME    ($sformatf("u_pool.g_bank[%0d].g_slice[%0d].g_quarter.quarter_acc", b, s)),
+        .RULE    ($sformatf("its gates: add_write[%0d], one copy a quarter", 4 * b + s)),
+        .CLOCK   ($sformatf("u_pool.g_bank[%0d].g_slice[%0d].g_quarter.u_gate", b, s)),
+        .MEMBERS (4),
+        .BITS    ($bits(u_pool.acc[b][s]))
       ) u_accumulator (
         .clk   (clk),
         .count (count),
-        .loads (u_pool.add_write[0][4*b+s] || u_pool.add_write[1][4*b+s] || u_pool.add_write[2][4*b+s] ||
-                u_pool.add_write[3][4*b+s]),
+        .loads (accumulator_gate[b][s]),
         .value ({>>{u_pool.acc[b][s]}})
       );
     end
   end
 
   ept_lane_load_group #(
-    .NAME ("u_pool.addend"),
-    .BITS ($bits(u_pool.addend))
+    .NAME    ("u_pool.g_beat_gate.quarter_addend"),
+    .RULE    ("its gate: pool_valid"),
+    .CLOCK   ("u_pool.g_beat_gate.u_gate"),
+    .MEMBERS (4),
+    .BITS    ($bits(u_pool.addend))
   ) u_pool_addend (
     .clk   (clk),
     .count (count),
-    .loads (1'b0),
+    .loads (addend_gate),
     .value ({>>{u_pool.addend}})
   );
 
   ept_lane_load_group #(
-    .NAME ("u_pool.add_read"),
-    .BITS ($bits(u_pool.add_read))
+    .NAME    ("u_pool.g_beat_gate.quarter_read"),
+    .RULE    ("its gate: pool_valid"),
+    .CLOCK   ("u_pool.g_beat_gate.u_gate"),
+    .MEMBERS (4),
+    .BITS    ($bits(u_pool.add_read))
   ) u_pool_add_read (
     .clk   (clk),
     .count (count),
-    .loads (1'b0),
+    .loads (addend_gate),
     .value (u_pool.add_read)
   );
 
@@ -523,51 +724,59 @@ module ept_lane_loads #(
 
   // formatter
   ept_lane_load_group #(
-    .NAME ("u_formatter.value, read_word_q, read_bag_q"),
-    .BITS ($bits(u_formatter.value) + $bits(u_formatter.read_word_q) +
-           $bits(u_formatter.read_bag_q))
+    .NAME  ("u_formatter.value, read_word_q, read_bag_q"),
+    .RULE  ("its gate: active"),
+    .CLOCK ("u_formatter.g_stage_gate[0].u_gate"),
+    .BITS  ($bits(u_formatter.value) + $bits(u_formatter.read_word_q) +
+            $bits(u_formatter.read_bag_q))
   ) u_formatter_value (
     .clk   (clk),
     .count (count),
-    .loads (1'b0),
+    .loads (stage_gate[0]),
     .value ({{>>{u_formatter.value}}, u_formatter.read_word_q, u_formatter.read_bag_q})
   );
 
   ept_lane_load_group #(
-    .NAME ("u_formatter.magnitude, negative, magnitude_word, magnitude_bag"),
-    .BITS ($bits(u_formatter.magnitude) + $bits(u_formatter.negative) +
-           $bits(u_formatter.magnitude_word) + $bits(u_formatter.magnitude_bag))
+    .NAME  ("u_formatter.magnitude, negative, magnitude_word, magnitude_bag"),
+    .RULE  ("its gate: read_q"),
+    .CLOCK ("u_formatter.g_stage_gate[1].u_gate"),
+    .BITS  ($bits(u_formatter.magnitude) + $bits(u_formatter.negative) +
+            $bits(u_formatter.magnitude_word) + $bits(u_formatter.magnitude_bag))
   ) u_formatter_magnitude (
     .clk   (clk),
     .count (count),
-    .loads (1'b0),
+    .loads (stage_gate[1]),
     .value ({{>>{u_formatter.magnitude}}, u_formatter.negative, u_formatter.magnitude_word, u_formatter.magnitude_bag})
   );
 
   ept_lane_load_group #(
-    .NAME ("u_formatter.lead_magnitude, lead, trailing, lead_negative, lead_zero, lead_word, lead_bag"),
-    .BITS ($bits(u_formatter.lead_magnitude) + $bits(u_formatter.lead) +
-           $bits(u_formatter.trailing) + $bits(u_formatter.lead_negative) +
-           $bits(u_formatter.lead_zero) + $bits(u_formatter.lead_word) +
-           $bits(u_formatter.lead_bag))
+    .NAME  ("u_formatter.lead_magnitude, lead, trailing, lead_negative, lead_zero, lead_word, lead_bag"),
+    .RULE  ("its gate: magnitude_q"),
+    .CLOCK ("u_formatter.g_stage_gate[2].u_gate"),
+    .BITS  ($bits(u_formatter.lead_magnitude) + $bits(u_formatter.lead) +
+            $bits(u_formatter.trailing) + $bits(u_formatter.lead_negative) +
+            $bits(u_formatter.lead_zero) + $bits(u_formatter.lead_word) +
+            $bits(u_formatter.lead_bag))
   ) u_formatter_lead (
     .clk   (clk),
     .count (count),
-    .loads (1'b0),
+    .loads (stage_gate[2]),
     .value ({{>>{u_formatter.lead_magnitude}}, {>>{u_formatter.lead}}, {>>{u_formatter.trailing}},
              u_formatter.lead_negative, u_formatter.lead_zero, u_formatter.lead_word, u_formatter.lead_bag})
   );
 
   ept_lane_load_group #(
-    .NAME ("u_formatter.exponent, fraction, round_bit, sticky, normal_negative, normal_zero, normal_word, normal_bag"),
-    .BITS ($bits(u_formatter.exponent) + $bits(u_formatter.fraction) + $bits(u_formatter.round_bit) +
-           $bits(u_formatter.sticky) + $bits(u_formatter.normal_negative) +
-           $bits(u_formatter.normal_zero) + $bits(u_formatter.normal_word) +
-           $bits(u_formatter.normal_bag))
+    .NAME  ("u_formatter.exponent, fraction, round_bit, sticky, normal_negative, normal_zero, normal_word, normal_bag"),
+    .RULE  ("its gate: lead_q"),
+    .CLOCK ("u_formatter.g_stage_gate[3].u_gate"),
+    .BITS  ($bits(u_formatter.exponent) + $bits(u_formatter.fraction) + $bits(u_formatter.round_bit) +
+            $bits(u_formatter.sticky) + $bits(u_formatter.normal_negative) +
+            $bits(u_formatter.normal_zero) + $bits(u_formatter.normal_word) +
+            $bits(u_formatter.normal_bag))
   ) u_formatter_normal (
     .clk   (clk),
     .count (count),
-    .loads (1'b0),
+    .loads (stage_gate[3]),
     .value ({{>>{u_formatter.exponent}}, {>>{u_formatter.fraction}}, u_formatter.round_bit, u_formatter.sticky,
              u_formatter.normal_negative, u_formatter.normal_zero, u_formatter.normal_word, u_formatter.normal_bag})
   );
