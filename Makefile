@@ -193,9 +193,9 @@ GATE_MODELS := $(CHECKS)/cells/asap7_cells.v rtl/models/fakeram_256x128.sv
 # since they set their own time scale
 bench: $(CHECKS)/cells/asap7_cells.v
 
-# share of the workload's cycles in which each register group of the lanes loads, from the workload
-# run with a counter bound into every lane; the lane's netlist gives each group's flip-flops, and
-# LOADS_POWER (sign-off's instances.tsv of the lane) their power
+# share of the workload's cycles in which each register group of the lanes loads and each clock
+# gate is open, from the workload run with a counter bound into every lane; the lane's netlist gives
+# each group's flip-flops and gates, and LOADS_POWER (sign-off's instances.tsv of the lane) their power
 LOADS_DIR ?= build/loads
 LOADS_NETLIST ?= build/ept_lane/synth.v
 LOADS_POWER ?=
@@ -477,8 +477,37 @@ check-t8-bad: $(CHECKS)/cells/asap7_cells.v
 	done; \
 	exit $$status
 
+# Copies of the lane in which a staging notice into one entry of a group of four also sets the
+# staged flag, or the bank and address, of another entry must each fail the lane's unit bench, which
+# must pass on the lane as it is.
+LANE_MUTANTS := address_notice_leak staged_notice_leak
+LANE_MUTANTS_DIR ?= $(CHECKS)/bad/lane_mutants
+LANE_UNIT_BENCH ?= tests/unit/lane/ept_lane_tb.sv
+lane_unit_sources = $(1)/common/*.sv $(1)/lane/*.sv $(1)/models/fakeram_256x128.sv $(LANE_UNIT_BENCH) $(CHECKS)/cells/asap7_cells.v
+.PHONY: check-lane-mutants
+check-lane-mutants: $(CHECKS)/cells/asap7_cells.v
+	mkdir -p $(LANE_MUTANTS_DIR)
+	$(call simulate,ept_lane_tb,$(call lane_unit_sources,rtl)) > $(LANE_MUTANTS_DIR)/rtl.log 2>&1; \
+	code=$$?; \
+	if test $$code = 0 && tail -1 $(LANE_MUTANTS_DIR)/rtl.log | grep -q "^BENCH PASS"; then echo "ok    rtl: the unit bench passes"; \
+	else echo "FAIL  rtl: the unit bench does not pass (exit $$code, see $(LANE_MUTANTS_DIR)/rtl.log)"; exit 1; fi
+	status=0; \
+	for name in $(LANE_MUTANTS); do \
+	  copy=$(LANE_MUTANTS_DIR)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  if ! patch -s -d $$copy -p1 < tests/cases/lane_mutants/$$name.patch; then \
+	    echo "FAIL  $$name: the patch does not apply"; status=1; continue; \
+	  fi; \
+	  $(call simulate,ept_lane_tb,$(call lane_unit_sources,$$copy/rtl)) > $$copy/run.log 2>&1; \
+	  code=$$?; \
+	  if test $$code != 0 && tail -1 $$copy/run.log | grep -q "^BENCH FAIL"; then \
+	    echo "ok    $$name: $$(grep -m1 -o "read of a staging word.*\|bag [0-9]* word [0-9]*: got.*\|no result for.*" $$copy/run.log)"; \
+	  else echo "FAIL  $$name: the unit bench does not fail (exit $$code, see $$copy/run.log)"; status=1; fi; \
+	done; \
+	exit $$status
+
 check-bad: check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-budgets-bad \
-  check-targets-bad check-t8-bad check-lockstep-bad
+  check-targets-bad check-t8-bad check-lockstep-bad check-lane-mutants
 
 # continuous integration: the function checks, the flow at full size through detailed routing, and
 # the checks that hold the placed and routed levels to their targets

@@ -125,6 +125,8 @@ module ept_lane_tb;
 
   lookup_t lookups [$];
   beat_t   beats [$];
+  beat_t   held [$];
+  bit      hold_notices = 1'b0;
   result_t expected [$];
   int      credit_due [$];
   int      done_cycle [$];
@@ -253,6 +255,35 @@ module ept_lane_tb;
     end
   endtask
 
+  function automatic void post_beat(beat_t beat);
+    if (hold_notices) begin
+      held.push_back(beat);
+    end else begin
+      beats.push_back(beat);
+    end
+  endfunction
+
+  // held notices, sent in a random order: the entry's own, or those of the other entries of its
+  // group that the scanner reaches later, all beats of a lookup of the next round but only beat 1
+  // of one of this round, which then still waits at the scanner for beat 0
+  function automatic void send_held(int entry, bit own);
+    beat_t kept [$];
+    beat_t sent [$];
+    int    ahead;
+    foreach (held[i]) begin
+      ahead = (held[i].entry - entry + 64) % 64;
+      if (own ? ahead == 0 : held[i].entry / 4 == entry / 4 && ahead != 0 && (ahead > 3 || held[i].beat == 1)) begin
+        held[i].due = cycle;
+        sent.push_back(held[i]);
+      end else begin
+        kept.push_back(held[i]);
+      end
+    end
+    sent.shuffle();
+    beats = {beats, sent};
+    held = kept;
+  endfunction
+
   task automatic workload_bags(int count);
     int kinds [$];
     for (int b = 0; b < count; b++) begin
@@ -373,9 +404,9 @@ module ept_lane_tb;
       lkp_bag <= lookup.bag;
       lkp_last <= lookup.last;
       if (lookup.kind >= 2) begin
-        beats.push_back('{write_pointer % 64, 0, lookup.row[127:0], cycle + 8 + $urandom_range(56)});
+        post_beat('{write_pointer % 64, 0, lookup.row[127:0], cycle + 8 + $urandom_range(56)});
         if (lookup.kind == 2) begin
-          beats.push_back('{write_pointer % 64, 1, lookup.row[255:128], cycle + 8 + $urandom_range(56)});
+          post_beat('{write_pointer % 64, 1, lookup.row[255:128], cycle + 8 + $urandom_range(56)});
         end
       end
       write_pointer++;
@@ -439,6 +470,55 @@ module ept_lane_tb;
     repeat (20) @(posedge clk);
   endtask
 
+  // Two rounds of 32-element lookups with the queue full and their notices held. At each lookup's
+  // turn at the scanner the notices of the later entries of its group go first, then after a pause
+  // its own. A notice that another entry of the group also takes would mark the waiting lookup
+  // staged at the bank and address of its last use, or overwrite those of a noticed lookup not yet
+  // read, and the read would fail the store's check or the result.
+  task automatic notice_turns();
+    int padding [$];
+    int first;
+    int entry;
+    int start;
+    // the first held lookup opens a group
+    while ((write_pointer + padding.size()) % 4 != 0) begin
+      padding.push_back(0);
+    end
+    if (padding.size() != 0) begin
+      make_bag(padding);
+    end
+    first = write_pointer + padding.size();
+    hold_notices = 1'b1;
+    repeat (32) begin
+      make_bag('{2, 2, 2, 2});
+    end
+    for (int i = 0; i < 128; i++) begin
+      entry = (first + i) % 64;
+      // the queue is full: the lookup before has retired and its entry holds the next round's
+      start = cycle;
+      while (write_pointer < first + i + 64 && lookups.size() != 0) begin
+        @(posedge clk);
+        if (cycle - start > 2000) begin
+          $error("lookup %0d of the held notices: the lookup before it did not retire", i);
+          errors++;
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+      if (held.sum() with (int'(item.entry == entry)) == 0) begin
+        continue;
+      end
+      send_held(entry, 1'b0);
+      while (beats.size() != 0) begin
+        @(posedge clk);
+      end
+      repeat (24) @(posedge clk);
+      send_held(entry, 1'b1);
+    end
+    hold_notices = 1'b0;
+    wait_idle();
+  endtask
+
   // main reset in mid-traffic: the top side starts afresh, the weights stay
   task automatic reset_midway(int after);
     repeat (after) @(negedge clk);
@@ -446,6 +526,7 @@ module ept_lane_tb;
     repeat (3) @(negedge clk);
     lookups.delete();
     beats.delete();
+    held.delete();
     expected.delete();
     credit_due.delete();
     word_count = 0;
@@ -516,6 +597,14 @@ module ept_lane_tb;
     first = done_cycle[63];
     last = done_cycle[done_cycle.size() - 65];
     $display("FIGURE lane_cycles_per_bag %0.2f", real'(last - first) / real'(done_cycle.size() - 129));
+
+    // staging notices out of order within each group of four entries, after a round that gives
+    // every entry a known bank and address for both beats
+    repeat (16) begin
+      make_bag('{2, 2, 2, 2});
+    end
+    wait_idle();
+    notice_turns();
     $display("retries %0d, cycles %0d", retries, cycle);
 
     if (errors == 0) begin
