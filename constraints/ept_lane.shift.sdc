@@ -31,8 +31,6 @@ set_output_delay {*}$shift -max 3000 [get_ports scan_out*]
 set_input_delay {*}$shift -max 3000 [get_ports {lkp_valid lkp_kind* lkp_slot* lkp_matrix* lkp_scale* lkp_bag* lkp_last stg_* st_phase* st_rsp_* res_credit wgt_* rst_n}]
 set_output_delay {*}$shift -max 3000 [get_ports {lkp_credit st_req_* res_valid res_data* res_bag* res_word*}]
 
-# hold at every pin. The tester moves the scan enable only between shifting and capture, at
-# least 1 ns after a shift clock edge, so that it reaches no register in the edge's hold window.
+# hold at every pin
 set_input_delay {*}$shift -min 0 [all_inputs -no_clocks]
-set_input_delay {*}$shift -min 1000 [get_ports scan_en]
 set_output_delay {*}$shift -min 0 [all_outputs]

@@ -44,10 +44,9 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[36]}]
 # The scan enable is timed like the ports that the tester holds, not held at 1 by case analysis.
 # In the lanes it is also the test enable of the registers' clock gates, and the timer passes no
 # clock through a gate whose enable is a constant 1, which would leave the lanes' gated registers
-# unclocked in flat timing of this mode. The tester moves it only between shifting and capture,
-# at least 1 ns after a shift clock edge.
+# unclocked in flat timing of this mode.
 set_input_delay {*}$main -max 3000 [get_ports scan_en]
-set_input_delay {*}$main -min 1000 [get_ports scan_en]
+set_input_delay {*}$main -min 0 [get_ports scan_en]
 
 # functional ports, held by the tester while it shifts
 set_input_delay {*}$main -max 3000 [get_ports {req_valid req_data* bag_ready mem_req_credit mem_rsp_*}]

@@ -319,3 +319,14 @@ proc report_sram_clock_pin_slew {} {
   puts [format "SRAM clock pins: worst slew %.1f ps of %d, at %s; best %.1f ps" [lindex $rows 0 0] \
     [llength $rows] [lindex $rows 0 1] [lindex $rows end 0]]
 }
+
+# The functional constraints hold scan_en at 0, but it switches in the shift mode, where its hold to
+# every scan flop and register gate is timed from no input delay at the mean clock arrival. Its
+# hold is repaired with that budget, the constant lifted for the while.
+proc repair_scan_enable_hold {hold_margin} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  report_worst_slack -min -digits 1
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -9,3 +9,4 @@ set_case_analysis 0 [get_ports scan_en]
 # margins. Cells already placed stay where they are, so only the new and resized cells move.
 repair_setup_in_place $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_scan_enable_hold $hold_margin

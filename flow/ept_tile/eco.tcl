@@ -125,3 +125,5 @@ repair_setup_in_place $setup_margin
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
+
+repair_scan_enable_hold $hold_margin
