@@ -344,9 +344,11 @@ three-cell netlist of a gate and two flops. Bench runs are named by their plusar
        netlist: the flop behind the gate has no timed path), so about 15,700 registers of each
        lane would drop out of shift timing, at the lane and in flat timing.
      - serious
-     - ``scan_en`` is timed in the shift mode of both levels instead, changing at least 1 ns
-       after a shift edge, and its port gets a buffer and a tree. Both the shift and the
-       functional paths into each scan flop are then timed at the shift clock.
+     - ``scan_en`` is timed in the shift mode of both levels instead, like the ports that the
+       tester holds, and its port gets a buffer and a tree. Both the shift and the functional
+       paths into each scan flop are then timed at the shift clock, and the ECO stage repairs
+       the hold from ``scan_en`` with the shift mode's budget. Flat timing does not count
+       endpoints without a check, so a register dropping out of it would still go unseen.
      - Sign-off's slack check in the shift mode at both levels, and the shift sessions of
        ``make flat-timing``.
    * - G3

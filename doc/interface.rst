@@ -187,9 +187,11 @@ output, so every scan flop of a chain inverts the bit that it shifts, and a chai
 number of scan flops delivers its input inverted. The two plain registers do not invert.
 
 The SRAMs are on no chain. In the shift mode their enables, addresses and data come from the
-shifting registers, and each of the top's SRAMs is clocked through its own clock gate whenever
-that enable is high. A shift can therefore write any SRAM, and hot rows and matrices must be
-loaded again after one.
+shifting registers, and each SRAM, the top's and the lanes', is clocked through its own clock gate
+whenever that enable is high. A shift can therefore write any SRAM, and hot rows and matrices must
+be loaded again after one. The lanes' other clock gates take ``scan_en`` as their test enable, so
+every scan flop takes every shift edge while ``scan_en`` is high. ``scan_en`` may change only
+between shifting and capture, as for any port that the tester holds.
 
 
 Request stream
@@ -645,17 +647,18 @@ which serve the shift mode.
      - out
      - 128
      - ``clk``
-     - eight BF16 values, element ``8w + j`` in bits ``[16j+15:16j]``
+     - eight BF16 values, element ``8w + j`` in bits ``[16j+15:16j]``; undefined while
+       ``res_valid`` is low
    * - ``res_bag``
      - out
      - 7
      - ``clk``
-     - reorder slot of the bag
+     - reorder slot of the bag; undefined while ``res_valid`` is low
    * - ``res_word``
      - out
      - 3
      - ``clk``
-     - word ``w`` of the bag, 0 to 7
+     - word ``w`` of the bag, 0 to 7; undefined while ``res_valid`` is low
    * - ``res_credit``
      - in
      - 1

@@ -70,7 +70,7 @@ Targets
    * - external delay of other ports in the functional mode
      - 41% of the period of their clock
    * - external delay of every port in the shift mode
-     - 3.0 ns; ``scan_en`` changes at least 1 ns after a shift clock edge
+     - 3.0 ns
    * - port drive and load
      - inputs driven by ``BUFx4_ASAP7_75t_L``, outputs loaded with at least 5 fF
    * - threshold voltage mix
@@ -575,9 +575,10 @@ register takes every shift edge, and a lane's chains run through gated and free 
 Each chain starts and ends on a register of the free clock, since the chain's ends are port
 registers whose clock skew is bounded. The timer passes no clock through a gate whose test enable
 is held at a constant 1, so the shift mode's constraints do not hold ``scan_en`` by case analysis:
-they time it like the ports that the tester holds, and the tester changes it only between shifting
-and capture, at least 1 ns after a shift clock edge. Both the shift and the functional paths into
-each scan flop are then timed at the shift clock.
+they time it like the ports that the tester holds, between no delay and 3.0 ns after the mean
+clock arrival. Both the shift and the functional paths into each scan flop are then timed at the
+shift clock. The functional constraints still hold ``scan_en`` at 0, so the layout's ECO stage
+repairs its hold to the scan flops with the constant lifted and the shift mode's budget.
 
 
 Clock gating in the lane
