@@ -696,5 +696,46 @@ cycles before it. A read that a staging write displaces is answered in the same 
 cycles. The lane asserts in turn that each answer arrives when its own pipeline expects it, and
 the testbench compares every bag with the reference model. The assertions ran in the twelve
 testbench runs of ``make bench`` on the sources of commit ``c9f3da8``, which all ended
-``BENCH PASS`` with no failed assertion. Sign-off's own testbench runs compile the RTL without
-assertion checking, so these assertions are checked by ``make bench`` alone.
+``BENCH PASS`` with no failed assertion. Sign-off's own testbench runs stop on a failed assertion
+too: a working build of release 1.2 failed all twelve on one.
+
+
+Release 1.2 candidate
+---------------------
+
+Commit ``66af824`` changes the lane for power and keeps its outline, pins, ports and latencies.
+Its record run (a clean checkout with ``make signoff SIGNOFF_FLAGS=--record``) is the source of
+the figures below. Release 1.2 is not yet declared, so the rest of this document describes
+release 1.1.
+
+The lane clocks its four weight SRAMs through gates like the top's and 91 groups of its
+registers through the kit's ``ICGx4_ASAP7_75t_SL`` gates, each opened by exactly the group's load
+condition (*Kaleidoscope-EPT specification*, section Clock gating in the lane). The port registers
+stay on the free clock. The register gates take ``scan_en`` as their test enable, so the chip's
+scan controller must hold ``scan_en`` high for every shift edge, as before, and the shift mode's
+constraints time ``scan_en`` like the other held ports instead of holding it by case analysis. A
+lane's ``res_data``, ``res_bag`` and ``res_word`` may now hold an old word while ``res_valid`` is
+low.
+
+.. list-table:: The lane of the release 1.2 candidate against release 1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Commit ``66af824``
+   * - mean clock arrival at the registers, SS, TT, FF
+     - 192.0, 154.4, 135.3 ps
+     - 236.3, 188.6, 164.2 ps
+   * - largest distance of a port register from the mean, SS, TT, FF
+     - 6.1, 6.8, 7.8 ps
+     - 9.8, 8.1, 8.3 ps
+   * - power in the workload (estimate)
+     - 75.07 mW
+     - 23.20 mW
+   * - static IR drop from the M6 pins, VDD and VSS
+     - 0.32%, 0.40%
+     - 0.22%, 0.23%
+
+The lane's abstract keeps its pins; its timing views carry the later insertion delay in their
+port arcs, and the top's tree brings the crossbar's stations to the lanes' new mean.

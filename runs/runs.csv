@@ -44,3 +44,6 @@ slew_leaves_40_8bccd69,ept_tile,ECO and final,0.0375,0.0,0.0110,,0,160201,runs/e
 slew_leaves_40_8bccd69,ept_tile,sign-off (slack and clocks),0.0378,0.0,0.0110,,,,runs/ept_tile_route.rst
 release_054aa5a,ept_lane,sign-off (release),0.0326,0.0,0.0146,,0,,runs/ept_lane_signoff.rst
 release_054aa5a,ept_tile,sign-off (release),0.0378,0.0,0.0110,,0,160201,runs/ept_tile_signoff.rst
+gated_first_a9b6549,ept_lane,sign-off (failed bench; electrical; shift hold),,,,,0,,runs/ept_lane_signoff.rst
+gated_port_buffer,ept_lane,sign-off (failed sdc; record),0.0300,0.0,0.0149,,0,,runs/ept_lane_signoff.rst
+record_66af824,ept_lane,sign-off (record),0.0299,0.0,0.0151,,0,,runs/ept_lane_signoff.rst
