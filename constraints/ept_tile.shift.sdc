@@ -44,9 +44,12 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[36]}]
 # The scan enable is timed like the ports that the tester holds, not held at 1 by case analysis.
 # In the lanes it is also the test enable of the registers' clock gates, and the timer passes no
 # clock through a gate whose enable is a constant 1, which would leave the lanes' gated registers
-# unclocked in flat timing of this mode.
+# unclocked in flat timing of this mode. It serves the registers of both clocks, so it is timed
+# against each, and the delay counted from one clock does not reach the other's registers.
 set_input_delay {*}$main -max 3000 [get_ports scan_en]
 set_input_delay {*}$main -min 0 [get_ports scan_en]
+set_input_delay {*}$register -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
 
 # functional ports, held by the tester while it shifts
 set_input_delay {*}$main -max 3000 [get_ports {req_valid req_data* bag_ready mem_req_credit mem_rsp_*}]
@@ -63,6 +66,10 @@ set_max_delay 667 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 667 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
+
+# the scan enable's delay counted from one clock is no path to the other clock's registers
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk]
 
 # clk and clk_reg are asynchronous: each crossing goes through a synchronizer or a held capture register, and only its skew is bounded
 set_max_delay 667 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]

@@ -30,13 +30,11 @@ lib = { slow = "build/ept_lane/ept_lane_SS.lib", typical = "build/ept_lane/ept_l
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
-modes = ["func"]
 reason = "each reset is asserted at once and released through three flops of its own clock (ept_reset_sync)"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_main.stage*"]
-modes = ["func"]
 reason = "the synchronized main reset releases the register port's view of it through three flops of clk_reg"
 
 # register port handshake, clk_reg and clk

@@ -59,11 +59,14 @@ if {[llength $chained] > 0} {
 # by 21 ps and an input's hold by 10 ps. On each end within trim_margin of setup, the hold
 # buffers of its path are taken out one at a time, or else given the smallest size, each as a
 # trial kept while the end's setup improves, its own hold keeps trim_hold, and the worst hold of
-# the top keeps its margin and does not fall. A trim_hold of 20 ps leaves the 10 ps that flat
-# timing may read less, over the hold margin; at 25 ps the memory response's input registers kept
-# six hold buffers (81 ps at FF, 34 ps of hold) and set the top's worst setup at +10.6 ps.
+# the top keeps its margin and does not fall. At 25 ps the memory response's input registers kept
+# six hold buffers (81 ps at FF, 34 ps of hold) and set the top's worst setup at +10.6 ps. At 20 ps,
+# which left 10 ps for flat timing to read less, the top on the gated lane of release 1.2, whose
+# later clock put the top's mean arrival 52 ps later at SS, ended its ECO stage at +14.5 ps of
+# setup on those inputs, each keeping 25 ps of hold; at 15 ps it ended at +22.2 ps, with the top's
+# worst hold unchanged at +11.0 ps and flat timing's hold unchanged at +11.47 ps.
 set trim_margin 40
-set trim_hold 20
+set trim_hold 15
 set trimmed 0
 set shrunk 0
 set hold_floor [expr {min([sta::worst_slack -min], $trim_hold)}]
