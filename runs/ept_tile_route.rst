@@ -579,3 +579,39 @@ and +10.95 ps of hold at FF, on a scan shift path into the front end; the clock-
 33.35 ps bound. Flat timing read +25.74 ps and
 +11.27 ps, with 448 of 448 bank stages met. A clean clone of ``173c6d5`` built the same layout (the
 top's final DEF has sha256 ``ec0d4802...``).
+
+Release 1.2: the top on the gated lane
+--------------------------------------
+
+The lane of release 1.2 clocks most of its registers through gates, and its mean clock arrival
+rose from 192.0 to 236.3 ps at SS. The top's tree reaches the lanes' registers through their
+timing views, so the top's mean arrival, from which its port budgets count, rose from 330.2 to
+382.7 ps at SS. The record run of ``66af824`` ended the top's ECO stage at +14.5 ps of setup and
++11.0 ps of hold, and sign-off read +13.96 ps of setup at SS, on the memory response's inputs
+(``mem_rsp_data[27]`` to its response register), against the 1.1 and 1.2 target of +20 ps.
+
+Those inputs hold six hold buffers each. At FF the input's budget counts from a reference register
+at 245.1 ps while the response register is clocked at 283.3 ps, so the path needs about 50 ps to
+meet hold with its uncertainty; at SS the same buffers cost 190 ps, 2.5 times their delay at FF.
+The ECO stage's trim of such buffers keeps 20 ps of hold on each end it touches, and each of these
+ends kept 25 ps, so no whole buffer could go. The attempts, each from the record run's filled
+layout on OpenROAD's extraction run with sign-off's commands:
+
+============================================================ ========= ======== =========
+Attempt                                                      Setup     Hold     Kept
+============================================================ ========= ======== =========
+record run (``66af824``), trim keeps 20 ps, ECO and final    +14.5 ps  +11.0 ps
+the trim run again on the final layout, timing only          +15.7 ps  +11.0 ps  no
+trim keeps 15 ps, timing only                                +22.2 ps  +11.0 ps
+trim keeps 12 ps, timing only                                +22.2 ps  +11.0 ps  no
+trim keeps 15 ps, ECO and final stages routed (4 threads)    +22.2 ps  +11.0 ps  yes
+the same, sign-off's slack check                             +21.96 ps +10.94 ps
+============================================================ ========= ======== =========
+
+At 15 ps the trim shrank 151 hold buffers and removed one, the memory response's inputs rose to
++23.5 ps and more, and the worst end became a result buffer's write data from lane 3 (+22.15 ps).
+Flat timing on that layout read +11.22 ps of setup and +11.47 ps of hold, the same as on the record
+run's layout, so the trim moved nothing that flat timing reads as worst; flat setup stays below
+the +15 ps target, on paths that the flat report does not list while they meet. The kept change
+(``trim_hold`` of 15 ps in the top's ECO stage) is in the commit after ``66af824``; no clean
+clone has built it yet, and the attempt's stages ran at 4 threads against the flow's 8.

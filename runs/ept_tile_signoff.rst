@@ -360,3 +360,56 @@ windows that the runs cover together was not counted. Seeds 1 and 2 ran beside t
 and the release run's first hour, seed 3 beside the release run's top checks and seed 4 beside its
 project checks, its hand-off and a run of the CI command on a clean clone of ``054aa5a``, which
 passed in 27 minutes 28 seconds.
+
+Release 1.2 record run
+----------------------
+
+A clean clone of ``66af824`` ran ``make signoff SIGNOFF_FLAGS=--record`` in 170 minutes, beside a
+CI run of the same commit. The lane passed (``runs/ept_lane_signoff.rst``, section Release 1.2: the gated lane);
+the top failed two checks, both on the shift mode's newly timed scan enable::
+
+    SIGNOFF PASS ept_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL ept_tile (not signed off): 27 passed; failed: crossings, slack; not applicable: frozen, antenna, rebuilt, faults, record
+    pass  equiv  check-scan  check-xprop  bank-table  budget-table  check-targets
+    FAIL  flat-timing
+
+- crossings: ``unlisted/shift: 9 crossings with no [[crossing]] entry: rst_n (asynchronous) to
+  u_reset_main.stage[2] (clk), ...``. The reset crossings were listed for the functional mode
+  alone; with ``scan_en`` no longer constant in the shift mode they appear there too. Both reset
+  entries now hold in both modes.
+- slack: ``setup/shift/SS: -3.4734 ns, scan_en to u_reg_block.u_port.cross_wdata[12]$_DFFE_PP_/SE;
+  93 of 65011 endpoints miss``. ``scan_en`` was timed against ``clk`` alone, so its 3.0 ns reached
+  the 93 scan flops of ``clk_reg`` as a crossing under the 667 ps bound between the clocks. It is
+  now timed against each clock, and the delay counted from one clock is a false path to the other
+  clock's registers. The same 93 ends failed flat timing's two shift sessions.
+
+On a working build with both changes and the ECO stage's trim at 15 ps (``runs/ept_tile_route.rst``,
+section Release 1.2: the top on the gated lane), sign-off's ``slack`` and ``crossings`` checks
+passed (42 of 42 and 9 of 9) and flat timing passed in all four sessions. No clean clone has built
+that commit yet.
+
+The record run's other figures, against release 1.1's release run:
+
+=================================== ================ ================
+Figure                              1.1 (``054aa5a``) 1.2 record
+                                                      (``66af824``)
+=================================== ================ ================
+setup at SS, functional             +37.8 ps         +13.96 ps
+hold at FF                          +10.95 ps        +10.94 ps
+clock-pin slew at TT                26.06 ps         26.86 ps
+port-register skew at SS            9.75 ps          12.73 ps
+mean clock arrival at SS            330.2 ps         382.7 ps
+tile power in the workload          430.98 mW        223.76 mW
+top's own power (tile less lanes)   130.7 mW         130.9 mW
+static IR drop VDD, VSS             1.58, 2.00%      1.26, 1.26%
+top's cells (logic), placed         72,128, 108,062  72,128, 106,958
+top's cell area                     16,554 um2       16,521 um2
+routed wire                         1,244,885 um     1,262,481 um
+flat timing setup, hold             +25.74, +11.27   +11.22, +11.47
+                                    ps               ps
+bank stages met                     448 of 448       448 of 448
+=================================== ================ ================
+
+The tile draws 223.76 mW with each lane at its own run's 23.20 mW, against the 1.2 target of at
+most 315 mW. The DRC deck ran on 412 of the top's windows with no violation. ``runs/signoff.csv``
+now holds this run's figures.

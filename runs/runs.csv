@@ -47,3 +47,6 @@ release_054aa5a,ept_tile,sign-off (release),0.0378,0.0,0.0110,,0,160201,runs/ept
 gated_first_a9b6549,ept_lane,sign-off (failed bench; electrical; shift hold),,,,,0,,runs/ept_lane_signoff.rst
 gated_port_buffer,ept_lane,sign-off (failed sdc; record),0.0300,0.0,0.0149,,0,,runs/ept_lane_signoff.rst
 record_66af824,ept_lane,sign-off (record),0.0299,0.0,0.0151,,0,,runs/ept_lane_signoff.rst
+record_66af824,ept_tile,sign-off (record; failed crossings and shift slack),0.0140,0.0,0.0109,,0,,runs/ept_tile_signoff.rst
+trim_hold_15,ept_tile,ECO and final,0.0222,0.0,0.0110,,0,,runs/ept_tile_route.rst
+trim_hold_15,ept_tile,sign-off (slack and crossings),0.0220,0.0,0.0109,,,,runs/ept_tile_route.rst
