@@ -615,3 +615,12 @@ run's layout, so the trim moved nothing that flat timing reads as worst; flat se
 the +15 ps target, on paths that the flat report does not list while they meet. The kept change
 (``trim_hold`` of 15 ps in the top's ECO stage) is in the commit after ``66af824``; no clean
 clone has built it yet, and the attempt's stages ran at 4 threads against the flow's 8.
+
+Flat timing's worst end is not among the top's worst. A session of ``scripts/flat_timing.tcl`` on
+the working build's views, with ``report_checks`` of its worst path added, read +11.22 ps on the
+path from the reorder buffer's queue read pointer (``u_rob.u_queue.read_pointer[0]``) through 13
+cells to the centre station's ``out_data[136]``: launched at 418.2 ps of clock and captured at
+357.6 ps, with 31.0 ps of clock reconvergence pessimism back. The top's own timing on sign-off's
+extraction read that end at +23.4 ps. Flat timing reads the level views' parasitics, written with
+the layout tool's own extraction, while the top's ECO and final stages and sign-off read
+OpenROAD's; the two were not compared on this path.
