@@ -2,7 +2,7 @@
 CHECK_THREADS := 4
 
 # layout tool: a script on one level's database, or the flat timing session
-check_layout = FLOW_HOOKS=tools/layout_hooks.tcl $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -log $(1) -exit $(2)
+check_layout = FLOW_HOOKS=tools/layout_hooks.tcl FLOW_EXTRACTOR=$(OPENROAD) $(PNR) -no_init -no_splash -threads $(CHECK_THREADS) -log $(1) -exit $(2)
 
 # simulator: a netlist with the kit's cell models, four-state, without specify blocks
 simulate_gates = $(SIM) sim --top $(1) --timescale 1ns/1ps --threads $(CHECK_THREADS) -nospecify $(2)
