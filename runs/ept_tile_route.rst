@@ -624,3 +624,20 @@ cells to the centre station's ``out_data[136]``: launched at 418.2 ps of clock a
 extraction read that end at +23.4 ps. Flat timing reads the level views' parasitics, written with
 the layout tool's own extraction, while the top's ECO and final stages and sign-off read
 OpenROAD's; the two were not compared on this path.
+
+The level views are now extracted from each level's DEF by the open OpenROAD with the platform's
+via resistances, as sign-off and the top's ECO stage extract them (``scripts/level_views.tcl``).
+On the working build (the record run's lane, the top with the trim at 15 ps), flat timing then
+read:
+
+=============== ========================= ===================================
+Session         Views extracted by the    Views extracted as sign-off extracts
+                layout tool
+=============== ========================= ===================================
+func SS setup   +11.22 ps                 +18.04 ps
+func FF hold    +11.47 ps                 +10.96 ps
+shift SS setup  +276.10 ps                +282.01 ps
+shift FF hold   +11.47 ps                 +10.96 ps
+=============== ========================= ===================================
+
+The bank table kept 448 of 448 stages met and the lane budgets table every port group met.

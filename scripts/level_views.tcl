@@ -46,10 +46,12 @@ if {$::env(VIEW_PARASITICS)} {
       break
     }
   }
+  # a routed stage is extracted as sign-off extracts it, from its DEF in a session of its own
   if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/$level.spef
-    set source "extracted from the routed $stage"
+    set ::env(EXTRACT_DEF) $build/$stage.def
+    set ::env(EXTRACT_SPEF) $out/$level.spef
+    exec $::env(FLOW_EXTRACTOR) -no_splash -no_init -threads 1 -exit flow/extract.tcl >& $out/$level.extract.log
+    set source "extracted from the routed $stage as sign-off extracts it"
   } else {
     read_sdc constraints/$level.func.sdc
     estimate_parasitics -placement -spef_file $out/$level.spef
