@@ -1262,5 +1262,7 @@ clock-pin slew at TT no worse than 1.1's 29.1 ps; the lane's port-register skew 
 inside sign-off's bound; the top's targets of 1.1 for setup, hold, flat timing, bank stages and IR
 drop; and the lane's outline, outline goal and cell ceiling unchanged. The record run of commit
 ``66af824`` met the lane's targets and the power targets (23.20 mW a lane, 223.76 mW the tile);
-the top failed two sign-off checks and missed its setup target, which a later commit mends on a
-working build, and flat setup (+11.22 ps) misses its +15 ps target. The README gives the figures.
+the top failed two sign-off checks and missed its setup target, and flat setup read +11.22 ps on
+level views extracted by the layout tool. Later commits mend these on a working build (+21.96 ps
+of setup at sign-off, +18.04 ps of flat setup on views extracted as sign-off extracts them), which
+no clean checkout has built yet. The README gives the figures.
