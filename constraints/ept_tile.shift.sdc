@@ -44,12 +44,9 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[36]}]
 # The scan enable is timed like the ports that the tester holds, not held at 1 by case analysis.
 # In the lanes it is also the test enable of the registers' clock gates, and the timer passes no
 # clock through a gate whose enable is a constant 1, which would leave the lanes' gated registers
-# unclocked in flat timing of this mode. It serves the registers of both clocks, so it is timed
-# against each, and the delay counted from one clock does not reach the other's registers.
+# unclocked in flat timing of this mode.
 set_input_delay {*}$main -max 3000 [get_ports scan_en]
 set_input_delay {*}$main -min 0 [get_ports scan_en]
-set_input_delay {*}$register -max 3000 -add_delay [get_ports scan_en]
-set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
 
 # functional ports, held by the tester while it shifts
 set_input_delay {*}$main -max 3000 [get_ports {req_valid req_data* bag_ready mem_req_credit mem_rsp_*}]
@@ -67,9 +64,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 667 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
-# the scan enable's delay counted from one clock is no path to the other clock's registers
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks clk_reg]
-set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk]
+# The scan enable also reaches the 93 scan flops of clk_reg, counted from clk. The tester holds it
+# for whole shift cycles, so it is bounded by the shift period there rather than by the 667 ps of
+# the synchronized crossings below, which its 3.0 ns budget alone exceeds.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
 
 # clk and clk_reg are asynchronous: each crossing goes through a synchronizer or a held capture register, and only its skew is bounded
 set_max_delay 667 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]

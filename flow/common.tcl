@@ -326,9 +326,6 @@ proc report_sram_clock_pin_slew {} {
 proc repair_scan_enable_hold {hold_margin} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-  if {[llength [get_clocks -quiet clk_reg]] > 0} {
-    set_input_delay {*}[at_mean_arrival clk_reg] -min 0 -add_delay [get_ports scan_en]
-  }
   report_worst_slack -min -digits 1
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]

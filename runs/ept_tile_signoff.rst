@@ -379,9 +379,11 @@ the top failed two checks, both on the shift mode's newly timed scan enable::
   entries now hold in both modes.
 - slack: ``setup/shift/SS: -3.4734 ns, scan_en to u_reg_block.u_port.cross_wdata[12]$_DFFE_PP_/SE;
   93 of 65011 endpoints miss``. ``scan_en`` was timed against ``clk`` alone, so its 3.0 ns reached
-  the 93 scan flops of ``clk_reg`` as a crossing under the 667 ps bound between the clocks. It is
-  now timed against each clock, and the delay counted from one clock is a false path to the other
-  clock's registers. The same 93 ends failed flat timing's two shift sessions.
+  the 93 scan flops of ``clk_reg`` as a crossing under the 667 ps bound between the clocks. Its
+  paths to ``clk_reg`` are now bounded by the 10 ns shift period instead. Timing it against each
+  clock with false paths between the copies, the first mend, passed the slack check but failed the
+  early check's crossing bound and exception match in a CI run, and was replaced. The same 93 ends
+  failed flat timing's two shift sessions.
 
 On a working build with both changes and the ECO stage's trim at 15 ps (``runs/ept_tile_route.rst``,
 section Release 1.2: the top on the gated lane), sign-off's ``slack`` and ``crossings`` checks
