@@ -175,16 +175,24 @@ foreach iterm [[$block findInst u_lane0] getITerms] {
   }
 }
 
-set centre_margin 20.0
+# The global placer keeps every other cell out of a region, so the region is sized to its members:
+# their synthesized area over 0.3, which scan's larger flops and repair's buffers raise to about half.
+set shared_area 0.0
+foreach register $shared {
+  set master [$register getMaster]
+  set shared_area [expr {$shared_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set half_side [expr {sqrt($shared_area / 0.3) / 2}]
+set centre_x [expr {($west_end + $east_start) / 2}]
+set centre_y [expr {($south_end + $north_start) / 2}]
 set region [odb::dbRegion_create $block lane_shared]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu [expr {$west_end + $centre_margin}]] \
-  [ord::microns_to_dbu [expr {$south_end + $centre_margin}]] [ord::microns_to_dbu [expr {$east_start - $centre_margin}]] \
-  [ord::microns_to_dbu [expr {$north_start - $centre_margin}]]
+odb::dbBox_create $region [ord::microns_to_dbu [expr {$centre_x - $half_side}]] [ord::microns_to_dbu [expr {$centre_y - $half_side}]] \
+  [ord::microns_to_dbu [expr {$centre_x + $half_side}]] [ord::microns_to_dbu [expr {$centre_y + $half_side}]]
 foreach register $shared {
   $region addInst $register
 }
-puts "region lane_shared: [llength $shared] registers"
+puts "region lane_shared: [llength $shared] registers in [format %.1f [expr {2 * $half_side}]] um square"
 
 # the chip network's M7 bands, as routing blockages across the whole tile
 set band_layer [[ord::get_db_tech] findLayer M7]
