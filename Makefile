@@ -365,21 +365,42 @@ check-targets:
 	exit $$status
 
 # sign-off of both levels and the project's checks; a miss listed in signoff/pending leaves it open
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv with both levels' figures)
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv with both levels' figures). The lane is signed off
+# while the top is laid out, and the project's checks run beside the top's sign-off, all but the
+# targets' check, which reads both levels' reports.
 PROJECT_CHECKS := equiv check-scan check-xprop flat-timing bank-table budget-table check-targets check-quiesce \
   check-lane-reset
 SIGNOFF_FLAGS ?=
-signoff: build/ept_lane/final.gds build/ept_tile/final.gds
+SIGNOFF_JOBS := 3
+.PHONY: signoff-ept_lane signoff-ept_tile project-checks
+
+signoff-ept_lane: build/ept_lane/final.gds
 	mkdir -p $(CHECKS)
-	signoff run signoff/ept_lane.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_ept_lane.log; echo $$? > $(CHECKS)/signoff_ept_lane.status
-	signoff run signoff/ept_tile.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(CHECKS)/signoff_ept_tile.log; echo $$? > $(CHECKS)/signoff_ept_tile.status
+	signoff run signoff/ept_lane.toml $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_ept_lane.log 2>&1; echo $$? > $(CHECKS)/signoff_ept_lane.status
+
+signoff-ept_tile: build/ept_tile/final.gds signoff-ept_lane
+	signoff run signoff/ept_tile.toml $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_ept_tile.log 2>&1; echo $$? > $(CHECKS)/signoff_ept_tile.status
+
+project-checks: build/ept_lane/final.gds build/ept_tile/final.gds
+	mkdir -p $(CHECKS)
+	for check in $(filter-out check-targets,$(PROJECT_CHECKS)); do \
+	  $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; echo $$? > $(CHECKS)/$$check.status; \
+	done
+
+signoff:
+	rm -f $(CHECKS)/signoff_*.status $(CHECKS)/*.status
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-ept_tile project-checks
+	$(MAKE) --no-print-directory check-targets > $(CHECKS)/check-targets.log 2>&1; echo $$? > $(CHECKS)/check-targets.status
 	status=0; \
 	for level in $(LEVELS); do \
+	  cat $(CHECKS)/signoff_$$level.log; \
 	  test "$$(cat $(CHECKS)/signoff_$$level.status)" = 0 || status=1; \
+	done; \
+	for level in $(LEVELS); do \
 	  echo "$$(tail -1 $(CHECKS)/signoff_$$level.log)"; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then echo "pass  $$check"; \
+	  if test "$$(cat $(CHECKS)/$$check.status 2>/dev/null)" = 0; then echo "pass  $$check"; \
 	  elif grep -q "^$$check " signoff/pending; then echo "open  $$check (listed in signoff/pending)"; \
 	  else echo "FAIL  $$check (see $(CHECKS)/$$check.log)"; status=1; fi; \
 	done; \
