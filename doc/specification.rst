@@ -727,10 +727,15 @@ write scheduler in the channel of group 1's outer pair. The bag output runs west
 to its port in two stations. The front end fills the outer part of the west arm, the memory
 interface that of the south arm and the register block that of the north arm. The top's units are
 placed without fences, because fencing them made setup slack worse at the first placement. Regions
-that other cells may share hold only the registers whose places the floorplan decides: the bag
-output buffer at the west edge, the memory link's registers at the south edge and the reorder
-buffer's output queue in the strips beside its SRAMs. The bag output's two stations are left to the
-placer, because each has its own registered ready and they may stand apart. None of the arms is a
+hold only the registers whose places the floorplan decides: the bag output buffer at the west edge,
+the memory link's registers at the south edge, the reorder buffer's output queue in the strips
+beside its SRAMs, and the 78 registers that drive two or more lanes (the lookup fields, the matrix
+word and the lanes' reset) in a square at the middle of the centre, as near to one lane's inner
+corner as to another's. The global placer keeps every other cell out of a region, so the centre's
+square is sized to its registers (8.7 um a side) and leaves the centre to the crossbar. The port and
+queue regions keep whole strips, which also take the hold buffers that repair adds to their
+registers. The bag output's two stations are left to the placer, because each has its own
+registered ready and they may stand apart. None of the arms is a
 plain channel, and the floorplan check fails on any gap between lanes wider than 12 um that holds no
 top cells.
 

@@ -55,3 +55,9 @@ mended_rtl_centre_region,ept_tile,ECO and final,0.0100,0.0,0.0107,74,0,160160,ru
 mended_reset_edge_776d84f,ept_tile,ECO and final,0.0101,0.0,0.0107,23,0,159888,runs/ept_tile_route.rst
 record_38da4f7,ept_lane,sign-off (record),0.0299,0.0,0.0151,,0,,runs/ept_lane_signoff.rst
 record_38da4f7,ept_tile,sign-off (record),0.0148,0.0,0.0110,,0,,runs/ept_tile_signoff.rst
+rebuild_38da4f7,ept_tile,ECO and final,0.0135,0.0,0.0111,160,0,160251,runs/ept_tile_route.rst
+regions_sized_all,ept_tile,ECO and final,0.0128,0.0,-0.0040,105,,,runs/ept_tile_route.rst
+regions_sized_early_clock,ept_tile,global route,-0.0356,-1.1843,0.0,,,159748,runs/ept_tile_route.rst
+centre_region_sized,ept_tile,ECO and final,0.0196,0.0,0.0105,14,0,159726,runs/ept_tile_route.rst
+centre_region_early_clock,ept_tile,ECO and final,0.0163,0.0,0.0100,24,0,159762,runs/ept_tile_route.rst
+centre_region_eco_setup_25,ept_tile,ECO and final,0.0255,0.0,0.0101,14,0,159724,runs/ept_tile_route.rst
