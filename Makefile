@@ -267,7 +267,8 @@ check-lockstep-bad: $(CHECKS)/cells/asap7_cells.v
 	exit $$status
 
 .PHONY: check-netlists check-views equiv check-scan check-xprop flat-sessions flat-timing bank-table check-targets signoff \
-        check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-targets-bad check-t8-bad check-bad
+        check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-flat-unchecked-bad check-targets-bad \
+        check-t8-bad check-bad
 
 # the latest layout stage of a level, chosen when the recipe runs
 latest_stage = stage=$$(ls -v build/$(1)/[0-9]*_*.odb build/$(1)/final.odb 2>/dev/null | grep -v _check | tail -1); \
@@ -436,6 +437,17 @@ check-flat-bad: check-views
 	  --table $(CHECKS)/bad/flat/bank_table.csv
 
 # a clock gate's enable that misses setup must fail flat timing and the bank table's stage 2 to 3
+# a session whose constraints leave the register port's registers without a clock
+check-flat-unchecked-bad: check-views
+	mkdir -p $(CHECKS)/bad/flat_unchecked
+	FLAT_MODE=func FLAT_CORNER=ss FLAT_VIEWS=$(CHECKS)/views FLAT_THREADS=$(CHECK_THREADS) \
+	FLAT_SDC=tests/cases/flat_unchecked_bad/ept_tile.func.sdc FLAT_RESULT=$(CHECKS)/bad/flat_unchecked/func_ss.txt \
+	  $(call check_layout,$(CHECKS)/bad/flat_unchecked/func_ss.log,scripts/flat_timing.tcl)
+	! python3 scripts/timing_report.py flat --results $(CHECKS)/bad/flat_unchecked --sessions func_ss \
+	  > $(CHECKS)/bad/flat_unchecked/report.txt
+	grep "endpoints without a check" $(CHECKS)/bad/flat_unchecked/report.txt
+	grep -q "^FAIL  func ss: [1-9][0-9]* endpoints without a check" $(CHECKS)/bad/flat_unchecked/report.txt
+
 check-flat-gate-bad: check-views
 	mkdir -p $(CHECKS)/bad/flat_gate
 	FLAT_MODE=func FLAT_CORNER=ss FLAT_VIEWS=$(CHECKS)/views FLAT_THREADS=$(CHECK_THREADS) \
@@ -613,8 +625,8 @@ check-routed-bad:
 	done; \
 	exit $$status
 
-check-bad: check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-budgets-bad \
-  check-targets-bad check-t8-bad check-lockstep-bad check-lane-mutants check-faults-bad check-routed-bad
+check-bad: check-equiv-bad check-scan-bad check-xprop-bad check-flat-bad check-flat-gate-bad check-flat-unchecked-bad \
+  check-budgets-bad check-targets-bad check-t8-bad check-lockstep-bad check-lane-mutants check-faults-bad check-routed-bad
 
 # continuous integration: the function checks, the flow at full size through detailed routing, and
 # the checks that hold the placed and routed levels to their targets

@@ -350,10 +350,11 @@ the top-level testbench.
      - ``scan_en`` is timed in the shift mode of both levels instead, like the ports that the
        tester holds, and its port gets a buffer and a tree. Both the shift and the functional
        paths into each scan flop are then timed at the shift clock, and the ECO stage repairs
-       the hold from ``scan_en`` with the shift mode's budget. Flat timing does not count
-       endpoints without a check, so a register dropping out of it would still go unseen.
+       the hold from ``scan_en`` with the shift mode's budget. Flat timing fails on any endpoint
+       without a check and any register clock pin that no clock reaches, in every session.
      - Sign-off's slack check in the shift mode at both levels, and the shift sessions of
-       ``make flat-timing``.
+       ``make flat-timing``; ``make check-flat-unchecked-bad`` shows the flat check failing on
+       constraints that leave the register port's registers without a clock.
    * - G3
      - The floorplan check traced a flop's clock through buffers only, so every chain of the
        gated lane would fail its one-clock test.

@@ -76,6 +76,28 @@ regexp {Found (\d+) unannotated} [read $file] -> unannotated
 close $file
 puts $out "unannotated $unannotated"
 
+# Endpoints without a timing check and register clock pins that no clock reaches drop out of every
+# slack below, as the lanes' gated registers would in shift with scan_en held at 1.
+check_setup -verbose -no_clock -unconstrained_endpoints > $result.unchecked
+set listed 0
+set named 0
+set file [open $result.unchecked]
+foreach line [split [read $file] \n] {
+  if {[regexp {There (?:is|are) (\d+) } $line -> count]} {
+    incr listed $count
+  } elseif {[regexp {^\s+\S} $line]} {
+    incr named
+  } elseif {[string trim $line] ne ""} {
+    set listed unread
+  }
+}
+close $file
+if {$listed ne $named} {
+  puts $out "unchecked unread"
+} else {
+  puts $out "unchecked $named"
+}
+
 proc picoseconds {end} {
   format %.2f [expr {[$end slack] * 1e12}]
 }

@@ -39,6 +39,8 @@ def read_session(folder, name):
                 session["clocks"] = words[1]
             elif key == "unannotated":
                 session["unannotated"] = int(words[1])
+            elif key == "unchecked":
+                session["unchecked"] = int(words[1])
             elif key in ("setup", "hold"):
                 if words[1] == "none":
                     problems.append(f"{name}: no {key} path was timed")
@@ -60,7 +62,7 @@ def read_session(folder, name):
                 problems.append(f"{name} line {number}: not read: {line.strip()}")
         except (IndexError, ValueError):
             problems.append(f"{name} line {number}: not read: {line.strip()}")
-    for key in ("name", "sdc", "clocks", "setup", "hold", "unannotated"):
+    for key in ("name", "sdc", "clocks", "setup", "hold", "unannotated", "unchecked"):
         if key not in session:
             problems.append(f"{name}: no {key} line")
     return session, problems
@@ -77,6 +79,12 @@ def flat(args):
         for level, source in sorted(session["parasitics"].items()):
             print(f"  parasitics of {level}: {source}")
         print(f"  {session['unannotated']} drivers without parasitics (ideal clocks, constants, unloaded nets)")
+        unchecked = session["unchecked"]
+        verdict = "ok  " if unchecked == 0 else "FAIL"
+        print(f"{verdict}  {session['name']}: {unchecked} endpoints without a check or clock pins without a clock "
+              f"(see {os.path.join(args.results, name + '.txt.unchecked')})")
+        if unchecked > 0:
+            failures.append(f"{session['name']}: {unchecked} endpoints or clock pins untimed")
         for side in ("setup", "hold"):
             worst, total, count = session[side]
             verdict = "ok  " if worst >= 0 else "FAIL"
