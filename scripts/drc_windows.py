@@ -9,25 +9,24 @@ def fail(message):
     sys.exit(f"drc_windows: {message}")
 
 
-# a window is named by the extent of its fin shapes (layer 2/0), which every window of a placed
-# level holds, rounded to 1 um
+# A window is named by the extent of its shapes on each layer, in database units. A window file
+# holds the cells in the window and the whole of each wire that reaches it, so two draws of one
+# window give the same extents, and two windows that lie almost wholly over one SRAM, which has no
+# layout, still differ in their wires. Named by the extent of its fin shapes alone, two such windows
+# of the top took the same name.
 def window(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    extents = []
     for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if (info.layer, info.datatype) != (2, 0):
-            continue
-        box = db.Box()
-        shapes = top.begin_shapes_rec(index)
-        while not shapes.at_end():
-            box += shapes.shape().bbox().transformed(shapes.trans())
-            shapes.next()
+        box = top.bbox_per_layer(index)
         if not box.empty():
-            extent = box.to_dtype(layout.dbu)
-            return (round(extent.left), round(extent.bottom), round(extent.right), round(extent.top))
-    fail(f"{path}: no fin shapes")
+            info = layout.get_info(index)
+            extents.append((info.layer, info.datatype, box.left, box.bottom, box.right, box.top))
+    if not extents:
+        fail(f"{path}: no shapes")
+    return tuple(sorted(extents))
 
 
 def main():
