@@ -375,7 +375,7 @@ its reason follows.
 The bounds between the clocks and from the resets stay at the functional period of 667 ps in the
 shift mode. The constraints hold 1 exception at the lane and 18 at the top, counted once in each
 mode in which they stand. Sign-off's check of the exceptions passed at both levels in the record
-run of ``38da4f7``: each has its reason, each matches paths in its mode, and none is blanket.
+run of ``f91d17f``: each has its reason, each matches paths in its mode, and none is blanket.
 
 
 Hand-off views
@@ -567,8 +567,7 @@ those that start inside it. ``make budget-table`` writes ``build/checks/budget_t
 one row for each port group and direction, giving its budget and the slack of each lane at SS and
 FF in both modes. It fails when a port group has no timed path, and when a slack is negative.
 The table is committed as ``runs/ept_lane_budgets.csv``. Its first line names the run, which is
-flat timing of the routed levels in the record run of commit ``38da4f7`` (its local changes are
-the record's ``runs/signoff.csv`` and the pictures).
+flat timing of the routed levels in the record run of commit ``f91d17f``.
 
 .. list-table:: Worst slack of each port group over the four lanes, functional mode
    :header-rows: 1
@@ -584,72 +583,72 @@ the record's ``runs/signoff.csv`` and the pictures).
      - input
      - 33
      - 300 ps
-     - 32.9 ps (R180)
-     - 65.9 ps (MX)
+     - 54.1 ps (R180)
+     - 85.1 ps (R0)
    * - ``lkp_credit``
      - output
      - 1
      - 167 ps
-     - 141.9 ps (R180)
-     - 41.6 ps (MX)
+     - 145.8 ps (MY)
+     - 78.6 ps (MX)
    * - ``stg_*``
      - input
      - 20
      - 300 ps
-     - 125.0 ps (R180)
-     - 68.5 ps (MX)
+     - 118.1 ps (R180)
+     - 82.0 ps (R0)
    * - ``st_phase``, ``st_rsp_*``
      - input
      - 132
      - 300 ps
-     - 52.0 ps (R180)
-     - 55.9 ps (R180)
+     - 71.2 ps (R0)
+     - 67.6 ps (MY)
    * - ``st_req_*``
      - output
      - 12
      - 167 ps
-     - 102.2 ps (MY)
-     - 45.1 ps (R0)
+     - 109.8 ps (MY)
+     - 44.1 ps (R0)
    * - ``res_credit``
      - input
      - 1
      - 300 ps
-     - 133.3 ps (MX)
-     - 118.7 ps (R0)
+     - 153.3 ps (MY)
+     - 98.5 ps (R180)
    * - ``res_valid``, ``res_data``, ``res_bag``, ``res_word``
      - output
      - 139
      - 167 ps
-     - 12.4 ps (R0)
-     - 41.8 ps (MY)
+     - 18.9 ps (MY)
+     - 43.2 ps (MX)
    * - ``wgt_*``
      - input
      - 45
      - 300 ps
-     - 31.6 ps (R180)
-     - 123.9 ps (R0)
+     - 58.8 ps (R180)
+     - 145.8 ps (MY)
    * - ``scan_en``, ``scan_in``
      - input
      - 9
      - 300 ps
-     - 114.4 ps (MX)
+     - 123.9 ps (R180)
      - 129.3 ps (MY)
    * - ``scan_out``
      - output
      - 8
      - 167 ps
-     - 95.3 ps (MX)
-     - 116.4 ps (R0)
+     - 71.4 ps (R180)
+     - 105.1 ps (R0)
    * - ``rst_n``
      - input
      - 1
      - 300 ps
-     - 80.8 ps (R0)
-     - 175.7 ps (MX)
+     - 75.6 ps (R0)
+     - 162.3 ps (MX)
 
 The slack is that of the whole path across the boundary, with both levels' clock trees
 propagated. Hold is closer at FF than at SS for every group. In the shift mode every group has at
-least 9.34 ns of setup slack, but for ``scan_en`` and ``scan_in`` with 4.47 ns against the
+least 9.35 ns of setup slack, but for ``scan_en`` and ``scan_in`` with 4.29 ns against the
 tester's 3.0 ns budget, and the same hold slack as in the functional mode. No path of a port
 group passes an SRAM, so the table rests on neither the SRAMs' model nor the lane abstract.
 
@@ -664,7 +663,7 @@ testbench shows the latency.
 
 ``make bank-table`` writes ``build/checks/bank_table.csv`` from the functional sessions at SS and
 FF, and it is committed as ``runs/ept_tile_bank_table.csv``, whose first line names the run (flat
-timing of the routed levels in the record run of commit ``38da4f7``). A row gives, for one lane, one
+timing of the routed levels in the record run of commit ``f91d17f``). A row gives, for one lane, one
 bank and one stage (edges 0-1 to 6-7), the worst setup and hold slack at SS and at FF of every
 path of that stage, with the start and end of the worst setup path at SS and of the worst hold
 path at FF. A stage that does not depend on the bank, such as the lane's request register to its
@@ -679,11 +678,11 @@ request station, repeats in every row of its lane. The table has 448 rows (4 lan
      - Worst slack
      - Stage
    * - setup at SS
-     - 50.9 ps
-     - bank output register to group return register, lane 0, bank 12
+     - 48.7 ps (estimate)
+     - bank port register to SRAM, lane 0, bank 4 (address)
    * - hold at FF
-     - 18.3 ps (estimate)
-     - bank port register to SRAM, lane 0, bank 1 (write data)
+     - 14.9 ps (estimate)
+     - bank port register to SRAM, lane 0, bank 5 (write data)
 
 The stages into and out of the SRAM (edges 2-3 and 3-4) rest on the SRAM's typical-only view,
 derated by 10%, so their figures are estimates.
@@ -704,9 +703,9 @@ Release 1.2 candidate
 ---------------------
 
 The release 1.2 candidate changes the lane for power and keeps its outline, pins, ports and
-latencies. The record run of commit ``38da4f7`` (a clean checkout with ``make signoff
-SIGNOFF_FLAGS=--record``) built the same lane as that of ``66af824`` and is the source of the
-figures below. The candidate also changes the top's reset: the main domain and the lanes enter a
+latencies. The record run of commit ``f91d17f`` (a clean checkout with ``make signoff
+SIGNOFF_FLAGS=--record``) built the same lane as those of ``66af824`` and ``38da4f7`` and is the
+source of the figures below. The candidate also changes the top's reset: the main domain and the lanes enter a
 main reset two edges of ``clk`` after ``rst_n`` falls (`Resets and start-up`_). Release 1.2 is not
 yet declared.
 
@@ -725,7 +724,7 @@ low.
 
    * - Figure
      - Release 1.1
-     - Commit ``38da4f7``
+     - Commit ``f91d17f``
    * - mean clock arrival at the registers, SS, TT, FF
      - 192.0, 154.4, 135.3 ps
      - 236.3, 188.6, 164.2 ps

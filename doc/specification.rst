@@ -1288,7 +1288,8 @@ lane at its own run's figure; lane setup at sign-off of at least +20 ps at SS an
 +10 ps at FF in both modes; lane clock-pin slew at TT no worse than 1.1's 29.1 ps; the lane's
 port-register skew at least 5 ps inside sign-off's bound; the top's targets of 1.1 for setup, hold,
 flat timing, bank stages and IR drop; and the lane's outline, outline goal and cell ceiling
-unchanged. The record run of commit ``38da4f7`` passed the whole sign-off at both levels and the
-project's checks, and met the lane's targets and the power targets (23.20 mW a lane, 223.68 mW the
-tile). The top's setup at sign-off (+14.76 ps) and flat setup (+6.92 ps) miss their targets of
-+20 and +15 ps. The README gives the figures.
+unchanged. The record run of commit ``f91d17f`` passed the whole sign-off at both levels and the
+project's checks, and met every target of 1.2 (23.20 mW a lane, 222.52 mW the tile; the top's
+setup at sign-off +20.09 ps and hold +10.51 ps, flat timing +18.91 ps and +8.09 ps), but the top's
+cell and area targets of 1.1, which 1.1 missed too. No release run has been made. The README gives
+the figures.

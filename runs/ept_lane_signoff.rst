@@ -484,3 +484,16 @@ read the same figures::
     SIGNOFF PASS ept_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
           setup/func/SS +29.9 ps, hold/func/FF +15.06 ps, power 23.20 mW, slew/func/TT 23.15 ps,
           port_skew/func/SS/clk 9.81 ps (at most 33.35), drop 0.23%, 61,030 cells, 63.9%
+
+Record run of ``f91d17f``
+-------------------------
+
+The clean clone's record run of ``f91d17f``, whose top keeps the registers that drive several lanes
+in a square sized to them (``runs/ept_tile_route.rst``, section The centre region sized to its
+registers), built the same lane again (final DEF sha256 ``d15246ef...``). Its sign-off ran while
+the top was laid out and read the same figures, so the lane's row of ``runs/signoff.csv`` is
+unchanged::
+
+    SIGNOFF PASS ept_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=61774 cell_area_um2=12624 wire_length_um=4.9674e+05 power_mw=23.204
+             setup_slack_ns=0.029939 hold_slack_ns=0.01506 timed_endpoints=85282 exceptions=1

@@ -537,3 +537,91 @@ FF in the functional mode, and 448 of 448 bank stages met.
 Setup at sign-off, +14.76 ps, and flat setup, +6.92 ps, miss the +20 ps and +15 ps targets of
 releases 1.1 and 1.2; every sign-off check passes. ``runs/signoff.csv`` now holds this run's
 figures.
+
+Record run of the sized centre region
+-------------------------------------
+
+The floorplan of ``94fec0d`` sizes the region of the registers that drive several lanes to those
+registers, so that the centre holds the crossbar again (``runs/ept_tile_route.rst``, section The
+centre region sized to its registers). A clean clone of ``f91d17f``, beside the locked limits and
+with an empty home folder, ran ``make signoff SIGNOFF_FLAGS=--record`` in 3 hours 22 minutes, with
+the lane's sign-off beside the top's layout and the project's checks beside the top's sign-off, and
+beside it a CI run of the same commit (passed in 43 minutes 18 seconds) and two DRC runs::
+
+    SIGNOFF PASS ept_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ept_tile: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    pass  equiv  check-scan  check-xprop  flat-timing  bank-table  budget-table  check-targets
+    pass  check-quiesce  check-lane-reset
+
+The top's final DEF is byte for byte that of the working build (sha256 ``33375194...``). Its
+lines::
+
+    PASS  slack        42 of 42 items passed
+          setup/func/SS 0.020089 ns, hold/func/FF 0.010513 ns
+    PASS  clocks       16 of 16 items passed
+          port_skew/func/SS/clk 0.019024 ns (at most 0.03335); slew/func/TT 27.073 ps
+    PASS  ir           drop/VDD 0.96814 %, drop/VSS 1.0629 % (at most 2.4)
+    PASS  drc          the deck ran on 412 of the die's 2058 windows; 320461 markers in 17 stock rules
+    PASS  faults       1 of 1 items passed
+
+Flat timing read +18.91 ps of setup at SS and +8.09 ps of hold at FF in the functional mode, and
+448 of 448 bank stages met (``runs/ept_tile_bank_table.csv``).
+
+.. list-table:: The top before and after the sized centre region, both clean clones' record runs
+   :header-rows: 1
+
+   * - Figure
+     - ``38da4f7``
+     - ``f91d17f``
+   * - setup at SS, hold at FF, sign-off
+     - +14.76, +11.04 ps
+     - +20.09, +10.51 ps
+   * - flat timing, setup SS and hold FF
+     - +6.92, +9.78 ps
+     - +18.91, +8.09 ps
+   * - flat timing's worst setup end
+     - the memory response's inputs
+     - lane 1's result words into the result buffer
+   * - port-register skew at SS, clock-pin slew at TT
+     - 13.31 ps, 24.52 ps
+     - 19.02 ps, 27.07 ps
+   * - mean clock arrival at SS
+     - 372.1 ps
+     - 402.3 ps
+   * - static IR drop VDD, VSS
+     - 1.07, 1.14%
+     - 0.97, 1.06%
+   * - tile power in the workload (top's own)
+     - 223.68 mW (130.9)
+     - 222.52 mW (129.7)
+   * - top's cells (logic), placed, and cell area
+     - 71,786, 112,151, 16,603 um2
+     - 71,786, 107,798, 16,078 um2
+   * - routed wire
+     - 1,440,697 um
+     - 1,278,345 um
+
+DRC beyond one draw on this layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC check ran alone with two further seeds on the working build, whose top DEF is the
+record run's and whose GDS ``strmcmp`` found equal to the record run's (the files differ only in
+their time stamps), each as ``signoff run signoff/ept_tile.toml --only drc --seed N -j 3 --out
+FOLDER``:
+
+============================ ========= ============ ======================= ==========
+Run                          Windows   Violations   Markers of stock rules  Time
+============================ ========= ============ ======================= ==========
+record run (its own draw)    412       0            320,461 (17 rules)      in the run
+seed 1                       412       0            323,870 (17 rules)      6,015 s
+seed 2                       412       0            320,798 (16 rules)      5,941 s
+============================ ========= ============ ======================= ==========
+
+Seeds 3 and 4 were started and stopped after 110 windows each, so that the record could land; they
+are not counted. ``scripts/drc_windows.py``, run with ``$PYTHON_EXE`` on the three folders, gave::
+
+    1236 window checks cover 666 distinct windows
+
+so the top's DRC on this layout rests on 666 of its 2,058 windows, 32% of the die. The draws share
+more windows than independent draws of a fifth would (about 260 of 412 for each pair), so further
+seeds add fewer new windows each.

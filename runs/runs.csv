@@ -61,3 +61,5 @@ regions_sized_early_clock,ept_tile,global route,-0.0356,-1.1843,0.0,,,159748,run
 centre_region_sized,ept_tile,ECO and final,0.0196,0.0,0.0105,14,0,159726,runs/ept_tile_route.rst
 centre_region_early_clock,ept_tile,ECO and final,0.0163,0.0,0.0100,24,0,159762,runs/ept_tile_route.rst
 centre_region_eco_setup_25,ept_tile,ECO and final,0.0255,0.0,0.0101,14,0,159724,runs/ept_tile_route.rst
+record_f91d17f,ept_lane,sign-off (record),0.0299,0.0,0.0151,,0,,runs/ept_lane_signoff.rst
+record_f91d17f,ept_tile,sign-off (record),0.0201,0.0,0.0105,,0,,runs/ept_tile_signoff.rst

@@ -19,16 +19,16 @@ ept_tile,bench_cycles_per_bag,4
 ept_tile,bench_hot_row_cycles,4
 ept_tile,bench_narrow_row_cycles_16,16
 ept_tile,bench_narrow_row_cycles_32,32
-ept_tile,cell_area_um2,16603.4
+ept_tile,cell_area_um2,16078.4
 ept_tile,core_area_um2,202012
 ept_tile,die_area_um2,202012
 ept_tile,excepted_endpoints,649
 ept_tile,exceptions,18
-ept_tile,hold_slack_ns,0.011044
+ept_tile,hold_slack_ns,0.010513
 ept_tile,max_delays_ns,10.667
 ept_tile,period_ns,0.667
-ept_tile,power_mw,223.676
-ept_tile,setup_slack_ns,0.014762
+ept_tile,power_mw,222.518
+ept_tile,setup_slack_ns,0.020089
 ept_tile,synth_cells,72078
 ept_tile,timed_endpoints,110391
-ept_tile,wire_length_um,1.4407e+06
+ept_tile,wire_length_um,1.27835e+06
