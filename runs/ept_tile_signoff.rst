@@ -553,8 +553,10 @@ beside it a CI run of the same commit (passed in 43 minutes 18 seconds) and two 
     pass  equiv  check-scan  check-xprop  flat-timing  bank-table  budget-table  check-targets
     pass  check-quiesce  check-lane-reset
 
-The top's final DEF is byte for byte that of the working build (sha256 ``33375194...``). Its
-lines::
+The top's final DEF is byte for byte that of the working build (sha256 ``33375194...``). A later
+run of the CI command alone, on a clean clone of ``a617042`` with an empty home folder, passed in 26
+minutes 0 seconds; the top's layout took 10 minutes of it, against 26 before the sized region,
+whose ECO stage tried and undid 253 hold-buffer removals. The record's lines::
 
     PASS  slack        42 of 42 items passed
           setup/func/SS 0.020089 ns, hold/func/FF 0.010513 ns
